@@ -1,0 +1,97 @@
+source flow/search/corners.tcl
+read_corners slow fast
+read_db build/tcm_search/4_cts.odb
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set reports build/tcm_search/reports
+file mkdir $reports
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_route_congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+# The SDC is read once the wires are estimated, so that the port budgets' reference
+# register is the one nearest the mean with these wires, as in sign-off.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/tcm_search.func.sdc
+report_corner_slack
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 6
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_slack
+report_register_latency
+
+# CENTRAL COLUMN
+# Use of each layer's global-route capacity between the bank columns, over the whole
+# column and in the band of 40 um around its middle, where the read ports meet.
+set die_x [[$block getDieArea] xMax]
+set left 0
+set right $die_x
+set bottom [[$block getDieArea] yMax]
+set top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < $die_x / 2} {
+    set left [expr {max($left, [$box xMax])}]
+  } else {
+    set right [expr {min($right, [$box xMin])}]
+  }
+  set bottom [expr {min($bottom, [$box yMin])}]
+  set top [expr {max($top, [$box yMax])}]
+}
+set middle [expr {($bottom + $top) / 2}]
+set grid [$block getGCellGrid]
+set column_x {}
+set index 0
+foreach x [$grid getGridX] {
+  if {$x >= $left && $x < $right} { lappend column_x $index }
+  incr index
+}
+set column_y {}
+set band_y {}
+set index 0
+foreach y [$grid getGridY] {
+  if {$y >= $bottom && $y < $top} { lappend column_y $index }
+  if {abs($y - $middle) < 20 * $micron} { lappend band_y $index }
+  incr index
+}
+puts [format "column: x %.2f to %.2f um, y %.2f to %.2f um, middle %.2f um" \
+  [expr {$left / double($micron)}] [expr {$right / double($micron)}] \
+  [expr {$bottom / double($micron)}] [expr {$top / double($micron)}] [expr {$middle / double($micron)}]]
+foreach layer_name {M2 M3 M4 M5 M6} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  foreach {region rows} [list column $column_y band $band_y] {
+    set capacity 0
+    set usage 0
+    set full 0
+    foreach i $column_x {
+      foreach j $rows {
+        set cell_capacity [$grid getCapacity $layer $i $j]
+        set cell_usage [$grid getUsage $layer $i $j]
+        set capacity [expr {$capacity + $cell_capacity}]
+        set usage [expr {$usage + $cell_usage}]
+        if {$cell_usage > $cell_capacity} { incr full }
+      }
+    }
+    puts [format "column: %s %-6s usage %5.1f%%, %d gcells over capacity" $layer_name $region \
+      [expr {100.0 * $usage / max($capacity, 1)}] $full]
+  }
+}
+
+# DETAILED ROUTE
+# Standard-cell pins are reached on M1, and signals run on M2 to M6 as set above.
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+report_wire_length -detailed_route -summary
+write_db build/tcm_search/5_1_route.odb
