@@ -48,8 +48,27 @@ module tcm_history_queue (
     assign head   = entry[0];
     assign second = entry[1];
 
+    // CHECK ENABLE
+    // The checks start once the reset has been low for four cycles, the shortest reset
+    // allowed. Before the first reset the synchronizer's random state can show shorter
+    // false ones, while the rest of the state is still random. Only the checks read
+    // these registers, so synthesis removes them.
+    logic [2:0] reset_cycles = 3'd0;
+    logic       checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset_n) begin
+            reset_cycles <= 3'd0;
+        end else if (reset_cycles != 3'd4) begin
+            reset_cycles <= reset_cycles + 3'd1;
+        end
+        if (!reset_n && (reset_cycles == 3'd3)) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // QUEUE CHECKS
-    assert property (@(posedge clk) disable iff (!reset_n) !(push && !pop && (count == 3'd5)));
-    assert property (@(posedge clk) disable iff (!reset_n) !(pop && (count == 3'd0)));
+    assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(push && !pop && (count == 3'd5)));
+    assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(pop && (count == 3'd0)));
 
 endmodule

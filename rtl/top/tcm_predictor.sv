@@ -127,6 +127,25 @@ module tcm_predictor (
     logic              rows_written_odd;
 
     // PARTITION STATE
+    // CHECK ENABLE
+    // The checks start once the reset has been low for four cycles, the shortest reset
+    // allowed. Before the first reset the synchronizer's random state can show shorter
+    // false ones, while the rest of the state is still random. Only the checks read
+    // these registers, so synthesis removes them.
+    logic [2:0] reset_cycles = 3'd0;
+    logic       checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset_n) begin
+            reset_cycles <= 3'd0;
+        end else if (reset_cycles != 3'd4) begin
+            reset_cycles <= reset_cycles + 3'd1;
+        end
+        if (!reset_n && (reset_cycles == 3'd3)) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     for (genvar d = 0; d < 4; d++) begin : g_part
         logic        queue_start;
         logic        first;
@@ -263,13 +282,13 @@ module tcm_predictor (
         // LOOP CHECKS
         // The top side of the 7-cycle prediction loop: the centre is offered within
         // 3 cycles of mv_valid whenever the wavefront already allows the next block.
-        assert property (@(posedge clk) disable iff (!reset_n)
+        assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
             ($past(mv_valid[d], 2) && $past(work_active[d] && !in_flight[d] && allowed[d])) -> pmv_valid[d]);
-        assert property (@(posedge clk) disable iff (!reset_n)
+        assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
             $past(pmv_valid[d] && !pmv_ready[d]) -> pmv_valid[d]);
-        assert property (@(posedge clk) disable iff (!reset_n)
+        assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
             !(frame_start[d] && pending[d]));
-        assert property (@(posedge clk) disable iff (!reset_n)
+        assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
             !(mv_valid[d] && !in_flight[d]));
     end
 
@@ -451,8 +470,8 @@ module tcm_predictor (
     assign row_wdata = {10'd0, write_word};
 
     // TRACKING CHECKS
-    assert property (@(posedge clk) disable iff (!reset_n) !(result_taken && (tracked == 3'd0)));
-    assert property (@(posedge clk) disable iff (!reset_n) !(result_taken && write_pending));
-    assert property (@(posedge clk) disable iff (!reset_n) !(mv_event[3] && !result_taken && (tracked == 3'd4)));
+    assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(result_taken && (tracked == 3'd0)));
+    assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(result_taken && write_pending));
+    assert property (@(posedge clk) disable iff (!reset_n || !checks_on) !(mv_event[3] && !result_taken && (tracked == 3'd4)));
 
 endmodule
