@@ -112,7 +112,7 @@ scan shift simulation is to cover after stitching.
 Own checks
 ----------
 
-Two short simulations cover what the sign-off tool does not.
+These checks cover what the sign-off tool does not.
 
 - ``make reset-sim``: a four-state Icarus simulation of ``tcm_top`` from an
   all-X start, with both resets held for their minimum lengths. No control
@@ -145,3 +145,15 @@ Two short simulations cover what the sign-off tool does not.
   of the prediction loop (6 on the shortest chains, against the limit of 7).
   Until routing, it runs on the placed databases with or without placement
   wire estimates, and says so in every summary row.
+- ``make gating-check``: counts the flip-flops of each level and those whose
+  clock pin is reached from a clock gate's output through buffers and
+  inverters alone. Memories and, at the top, the partitions are not counted.
+  At least 80% of each level must be gated, and the ungated flops are listed by
+  their first hierarchical name and by clock source. It reads the partition's
+  final database and the top's placed one until the top is routed. It must also
+  fail on both levels with the loads of the gates in ``u_sad`` and ``u_dist``
+  moved onto the gates' clock inputs.
+- ``make ir-sum``: adds the static IR drop of the partition's and the top's
+  sign-off reports for each rail (VDD, VSS), and fails on a sum above 2.5% or
+  on a report, rail or figure that is missing. It must also fail on two
+  hand-written reports whose VSS drops add up to 2.62%.

@@ -1,4 +1,4 @@
-.PHONY: reset-sim scan-search scan-top
+.PHONY: reset-sim scan-search scan-top gating-check ir-sum
 
 # RESET SIMULATION
 # The bad cases are a register port reset that is never asserted and an RTL copy with
@@ -21,3 +21,43 @@ scan-top: scripts/scan_shift.py tests/cases/scan_shift_top_bad.txt build/tcm_top
 	python3 scripts/scan_shift.py top --out build/own_checks/scan/top
 	python3 scripts/scan_shift.py top --out build/own_checks/scan/top_bad \
 	  --recipe tests/cases/scan_shift_top_bad.txt --expect-fail
+
+# CLOCK GATING
+# The top is counted on its placed database until its final one exists, and the log
+# names the database read. The partitions are macros at the top and count at their
+# own level. The bad case moves the loads of the gates in u_sad (partition) and
+# u_dist (top) onto the gates' clock inputs, and each level must then fall below 80 %.
+GATING_SEARCH_DB ?= build/tcm_search/6_final.odb
+GATING_TOP_DB ?= $(firstword $(wildcard build/tcm_top/6_final.odb) build/tcm_top/3_place.odb)
+GATING_OUT = build/own_checks/clock_gating
+
+# One count: log name, database, patch.
+define gating_count
+	GATING_DB=$(2) GATING_PATCH=$(3) timeout 600 openroad -no_init -exit -threads 2 \
+	  scripts/check_clock_gating.tcl > $(GATING_OUT)/$(1).log 2>&1
+endef
+
+gating-check: scripts/check_clock_gating.tcl tests/cases/clock_gating_bypass.tcl
+	mkdir -p $(GATING_OUT)
+	! $(call gating_count,search_bad,$(GATING_SEARCH_DB),tests/cases/clock_gating_bypass.tcl)
+	grep '^FAIL: tcm_search: .* below 80 %$$' $(GATING_OUT)/search_bad.log
+	! $(call gating_count,top_bad,$(GATING_TOP_DB),tests/cases/clock_gating_bypass.tcl)
+	grep '^FAIL: tcm_top: .* below 80 %$$' $(GATING_OUT)/top_bad.log
+	$(call gating_count,search,$(GATING_SEARCH_DB),) || { cat $(GATING_OUT)/search.log; exit 1; }
+	sed -n '/^database /,$$p' $(GATING_OUT)/search.log
+	$(call gating_count,top,$(GATING_TOP_DB),) || { cat $(GATING_OUT)/top.log; exit 1; }
+	sed -n '/^database /,$$p' $(GATING_OUT)/top.log
+
+# IR DROP OVER BOTH LEVELS
+# The bad reports add up to more than 2.5 % on VSS alone.
+IR_SEARCH_REPORT ?= build/signoff/tcm_search/report.json
+IR_TOP_REPORT ?= build/signoff/tcm_top/report.json
+IR_OUT = build/own_checks/ir_sum
+
+ir-sum: scripts/ir_sum.py tests/cases/ir_sum_bad/tcm_search/report.json tests/cases/ir_sum_bad/tcm_top/report.json
+	mkdir -p $(IR_OUT)
+	! python3 scripts/ir_sum.py tests/cases/ir_sum_bad/tcm_search/report.json \
+	  tests/cases/ir_sum_bad/tcm_top/report.json > $(IR_OUT)/bad.log 2>&1
+	grep '^FAIL: VSS: .* over the limit' $(IR_OUT)/bad.log
+	! grep '^FAIL: VDD' $(IR_OUT)/bad.log
+	python3 scripts/ir_sum.py $(IR_SEARCH_REPORT) $(IR_TOP_REPORT)

@@ -1,0 +1,11 @@
+foreach gate [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {![regexp {^u_(sad|dist)\.} [$gate getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set clock_net [[$gate findITerm CLK] getNet]
+  foreach load [$gated_net getITerms] {
+    if {[$load getInst] eq $gate} continue
+    $load disconnect
+    $load connect $clock_net
+  }
+}
