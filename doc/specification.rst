@@ -264,6 +264,16 @@ a ``core_clk`` register for at least two ``core_clk`` cycles, so the next
 ``clock_mux`` wrapper. Each partition receives its clock on its
 ``core_clk`` port from the top's root.
 
+The partition's tree is built from BUFx12 cells, with the wire estimated
+on M5. Its SRAM clock pins are taken off the tree before it is built,
+because the tree builder would put them on a tree of their own and clock
+them far ahead of their registers. Each SRAM is then hung on the tap of the
+finished tree that clocks it about 40 ps ahead of its own registers at FF,
+through one BUFx12 beside the tap and one beside its pin. The early clock
+gives the SRAM inputs hold margin (the macros need 50 ps) and the read path
+more time. In the signed-off partition the registers' clock arrives at
+374 ps at SS and 227 ps at FF on average, with 72 ps of skew at SS.
+
 Each reset passes a two-stage synchronizer (``reset_sync``) that takes both
 edges to its clock, so no reset reaches logic or a port asynchronously. The
 core reset is then pipelined, one stage at the top and one in each

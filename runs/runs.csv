@@ -8,3 +8,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 007,2026-12-22,b591b22,tcm_top,synthesis,,,,,,3093,11367,004_top_placement.rst
 008,2026-12-22,b591b22,tcm_top,placement,-5.94,-10.88,39.02,0,,2110,12069,004_top_placement.rst
 009,2026-12-23,3438e75,tcm_top,placement,-375.79,-5466.13,40.20,,,,12006,004_top_placement.rst
+010,2026-12-23,3ef99fe,tcm_search,clock tree,1.96,0.00,-5.64,,,6027,,005_search_backend.rst
+011,2026-12-23,3ef99fe,tcm_search,routing,-81.23,-1592.86,0.17,0,0,,,005_search_backend.rst
+012,2026-12-23,3ef99fe,tcm_search,final (sign-off),10.10,0.00,0.17,0,0,5977,40513,005_search_backend.rst
+013,2026-12-23,,tcm_search,gate-level simulation,,,,,,,,005_search_backend.rst
