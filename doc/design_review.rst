@@ -89,16 +89,17 @@ test has not been run yet, the status column says so.
      - The 50 ps hold of the typical-only SRAM view missed at FF by 20 to
        35 ps on about 816 macro inputs per partition, with no cells budgeted.
      - SRAM clock pins about 40 ps early, and hold cells counted in the area.
-     - Routed sign-off hold at FF, with the hold-buffer count in the run
-       record. Not run yet.
+     - Routed sign-off hold at FF. The partition's worst SRAM input keeps
+       +14.3 ps at FF and the partition's hold is met (runs 011 to 012).
    * - R11
      - serious
      - With the writer south and the 64x256 north, about 1,210 wires crossed
        the central column next to the aligner.
      - The 64x256 sits with the writer at the south end, the compensated unit
        beside the aligner (about 600 wires).
-     - Global-route congestion map and overflow of the partition. Not run
-       yet.
+     - Global-route congestion and overflow of the partition. No overflow,
+       85% of M3 and 84% of M5 used in the band where the read ports meet
+       (run 011).
    * - R12
      - serious
      - One shared median path served the partitions in turn, so the fourth
