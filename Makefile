@@ -2,7 +2,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 THREADS ?= 4
 
-.PHONY: all test ci lint model cases bench mutants function early check vt-check place pictures signoff clean
+.PHONY: all test ci lint model cases bench mutants function early check vt-check vt-check-final place pictures \
+        signoff signoff-search signoff-top own-checks handoff clean
 
 all: place
 
@@ -52,7 +53,14 @@ doc/images/tcm_search_place.png: build/tcm_search/3_place.def scripts/layout_pic
 doc/images/tcm_top_place.png: build/tcm_top/3_place.def scripts/layout_picture.py
 	python3 scripts/layout_picture.py $< $@ 1 $(PICTURE_LEFS) build/tcm_search/tcm_search.lef
 
-pictures: doc/images/tcm_search_place.png doc/images/tcm_top_place.png
+doc/images/tcm_search_final.png: build/tcm_search/6_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ 3 $(PICTURE_LEFS)
+
+doc/images/tcm_top_final.png: build/tcm_top/6_final.def scripts/layout_picture.py
+	python3 scripts/layout_picture.py $< $@ 1 $(PICTURE_LEFS) build/tcm_search/tcm_search.lef
+
+pictures: doc/images/tcm_search_place.png doc/images/tcm_top_place.png doc/images/tcm_search_final.png \
+          doc/images/tcm_top_final.png
 
 # PLACEMENT AND EARLY CHECKS
 place: search-place top-place
@@ -66,6 +74,62 @@ vt-check: build/tcm_search/3_place.def build/tcm_top/3_place.def scripts/check_v
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_bad.def > /dev/null
 
 early: search-early top-early
+
+# SIGN-OFF
+# The partition is signed off first, since the top's run reads its report. Each step
+# runs even after another has failed, and the target fails at the end.
+signoff-search: search-final
+	signoff run signoff/tcm_search.toml -j $(THREADS)
+
+signoff-top: top-final
+	signoff run signoff/tcm_top.toml -j $(THREADS)
+
+build/%/6_final.def: build/%/6_final.odb ;
+
+vt-check-final: build/tcm_search/6_final.def build/tcm_top/6_final.def scripts/check_vt_share.py
+	python3 scripts/check_vt_share.py build/tcm_search/6_final.def
+	python3 scripts/check_vt_share.py build/tcm_top/6_final.def
+	! python3 scripts/check_vt_share.py tests/cases/vt_share_bad.def > /dev/null
+
+OWN_CHECKS = reset-sim scan-search scan-top search-check top-check vt-check-final gating-check ir-sum
+
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	$(MAKE) flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+signoff:
+	failed=""; \
+	for step in signoff-search signoff-top own-checks handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	test -z "$$failed" || { echo "signoff steps failed:$$failed"; exit 1; }
+
+# HAND-OFF VIEWS
+# Layout, abstract, one Liberty view per corner, netlist, parasitics and constraints of each level.
+HANDOFF = build/handoff
+HANDOFF_CORNERS = slow typical fast
+
+build/tcm_top/tcm_top_%.lib: build/tcm_top/6_final.odb flow/top/views.tcl flow/top/corners.tcl constraints/tcm_top.func.sdc
+	TOP_CORNER=$* TOP_PARTITION_LIB=build/tcm_search/tcm_search_slow.lib \
+	  openroad -exit -no_init -threads 4 flow/top/views.tcl > build/tcm_top/views_$*.log 2>&1 \
+	  || { tail -20 build/tcm_top/views_$*.log; exit 1; }
+
+build/tcm_top/tcm_top.lef: build/tcm_top/6_final.odb
+	echo 'read_db $<; write_abstract_lef -bloat_occupied_layers $@' | openroad -exit -no_init -threads 4 > $@.log 2>&1
+	test -s $@ || { cat $@.log; exit 1; }
+
+handoff: search-final top-final build/tcm_top/tcm_top.lef \
+         $(foreach corner,$(HANDOFF_CORNERS),build/tcm_top/tcm_top_$(corner).lib)
+	rm -rf $(HANDOFF)
+	for level in tcm_search tcm_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp build/$$level/$$level.lef build/$$level/$${level}_*.lib $(HANDOFF)/$$level/ && \
+	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
 
 # CI
 test: ci

@@ -10,6 +10,22 @@ unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# Odb keeps the escapes in the flattened names, and the timer wants them bare.
+proc timer_pin {inst pin} {
+  return [get_pins [string map {\\ {}} [$inst getName]]/$pin]
+}
+
+proc clock_driver {iterm} {
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+}
+
+proc bterm_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # ROUTING AND PARASITICS
 # Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry the supply only.
 source $platform/setRC.tcl
@@ -20,8 +36,158 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Flops stay LVT: repair_timing would otherwise swap the synchronizer flops to SLVT.
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
+# PARTITION CLOCK
+# The tree clocks each partition's core_clk pin early by the partition's own insertion
+# delay, which CTS takes as the mean of the view's late rise and fall arcs. With ideal
+# clocks the timer allows for that only where data enters a partition, so the partitions'
+# outputs are launched that much earlier here as well.
+proc insertion_delay {liberty} {
+  set text [read [set channel [open $liberty]]]
+  close $channel
+  if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text -> clock_pin]
+      || ![regexp {max_clock_tree_path.*?cell_rise.*?values\("([0-9.]+)"\).*?cell_fall.*?values\("([0-9.]+)"\)} \
+             $clock_pin -> rise fall]} {
+    error "place: no clock tree arcs on core_clk in $liberty"
+  }
+  return [expr {($rise + $fall) / 2}]
+}
+if {$partition_lib ne ""} {
+  set partition_delay [insertion_delay $partition_lib]
+  puts [format "place: partitions' insertion delay %.1f ps" $partition_delay]
+  set_clock_latency -max [expr {-$partition_delay}] [get_pins u_search*/core_clk]
+}
+
+# RESET STAGE
+# The reset registers and the gate that merges them into core_open hold pix_in_ready on
+# the west edge and res_out_valid on the east edge, each due 400 to 450 ps into the cycle.
+# The partitions' row leaves room for repeaters only in the strips, so the stage is fixed
+# in the south strip halfway between those pins for global placement, and legalized with
+# the rest afterwards. Left free, the placer pulls it towards the reset's other loads.
+set stage {}
+foreach name {u_core_rst_sync.first_n$_DFF_P_ u_core_rst_sync.reset_n$_DFF_P_ core_reset_n$_DFF_P_
+              core_partition_n$_DFF_P_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "place: no reset register $name" }
+  lappend stage $inst
+}
+set stage_nets [lmap inst $stage {[$inst findITerm QN] getNet}]
+# Synthesis may put a buffer between a stage register and the gate. Scan inputs
+# on the same net do not count.
+set buffered {}
+foreach net $stage_nets {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+    $iterm getInst}]
+  set buffer [lsearch -inline -glob [lmap inst $loads {[$inst getMaster] getName}] BUF*]
+  if {[llength $loads] == 1 && $buffer ne ""} {
+    lappend buffered [[[lindex $loads 0] findITerm Y] getNet]
+  } else {
+    lappend buffered $net
+  }
+}
+set stage_nets $buffered
+set merge {}
+foreach net $stage_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst in $stage || $inst in $merge} continue
+    set inputs [lmap pin [$inst getITerms] {if {![$pin isInputSignal]} continue; $pin getNet}]
+    if {[llength [lsort -unique $inputs]] == [llength $stage_nets]
+        && [llength [lmap net $inputs {if {$net ni $stage_nets} continue; set net}]] == [llength $inputs]} {
+      lappend merge $inst
+    }
+  }
+}
+if {[llength $merge] != 1} {
+  error "place: expected one gate fed by the four reset registers, found [llength $merge]"
+}
+
+proc net_loads {net} {
+  return [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]
+}
+
+# Synthesis leaves inverters and buffers between the registers and the gate, and the
+# stage takes in those on the registers' own nets and the chain of single buffers after
+# the gate, so that each of its nets starts at the stage.
+foreach inst $stage {
+  foreach load [net_loads [[$inst findITerm QN] getNet]] {
+    set cell [$load getInst]
+    if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && $cell ni $merge} { lappend merge $cell }
+  }
+}
+set loads [net_loads [[[lindex $merge 0] findITerm Y] getNet]]
+while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  lappend merge [[lindex $loads 0] getInst]
+  set loads [net_loads [[[[lindex $loads 0] getInst] findITerm Y] getNet]]
+}
+set open_loads $loads
+
+proc pins_centre {pattern} {
+  set points {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend points [bterm_centre $bterm] }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  return [list $x $y]
+}
+set west [pins_centre {pix_in_ready*}]
+set east [pins_centre res_out_valid]
+set partition_bottom [[[$block findInst u_search0] getBBox] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x [expr {round(([lindex $west 0] + [lindex $east 0]) / 2)}]
+set y [expr {round(($partition_bottom + [[$block getCoreArea] yMin]) / 2 / $row_height) * $row_height}]
+foreach inst [concat $stage $merge] {
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + round(0.5 * $micron)}]
+}
+puts [format "place: reset stage of %d cells (%s) fixed in the south strip at %.2f %.2f um" \
+  [llength [concat $stage $merge]] [join [lmap inst [concat $stage $merge] {$inst getName}]] \
+  [expr {[lindex [[lindex $stage 0] getLocation] 0] / double($micron)}] [expr {$y / double($micron)}]]
+
+# BRANCHES
+# core_open leaves the stage for both edges, and the reset for the four partitions' pins
+# just above the south strip. An estimated route straight over the partitions would get
+# its repeaters legalized far off their wire, so core_open's loads are split by side, each
+# side behind a buffer at its end of the south strip, and the partitions' reset pins get a
+# buffer of their own at the stage. These buffers are kept through repair.
+set die [$block getDieArea]
+set row_left [[[$block findInst u_search0] getBBox] xMin]
+set row_right [[[$block findInst u_search3] getBBox] xMax]
+set branches {}
+foreach side {west east} corner_x [list [expr {$row_left / 2}] [expr {($row_right + [$die xMax]) / 2}]] {
+  set pins {}
+  set pins_db {}
+  foreach pin $open_loads {
+    if {($side eq "west") == ([lindex [$pin getAvgXY] 1] < [$die xMax] / 2)} {
+      lappend pins [timer_pin [$pin getInst] [[$pin getMTerm] getName]]
+      lappend pins_db $pin
+    }
+  }
+  if {[llength $pins] == 0} continue
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
+    -location "[expr {$corner_x / double($micron)}] [expr {$y / double($micron)}]" \
+    -buffer_name core_open_${side}_driver -net_name core_open_$side
+  lappend branches [clock_driver [lindex $pins_db 0]]
+  puts "place: core_open $side branch with [llength $pins] loads"
+}
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins u_search*/core_rst_n] \
+  -location "[expr {$x / double($micron)}] [expr {$y / double($micron)}]" \
+  -buffer_name partition_reset_driver -net_name partition_reset
+lappend branches [clock_driver [[$block findInst u_search0] findITerm core_rst_n]]
+foreach inst $branches {
+  $inst setPlacementStatus FIRM
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6
+foreach inst [concat $stage $merge $branches] {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $branches {
+  $inst setDoNotTouch 1
+}
 
 # PORT BUFFERS AND REPAIR
 # buffer_ports skips scan_mode, which case analysis holds, and the inputs that go
@@ -38,7 +204,10 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] -buffer_name input_[$bterm getId]
 }
 estimate_parasitics -placement
-repair_design
+# Nets that cross the die get a repeater at least every 150 um, the shortest span at which
+# the resizer finds that repeaters do not add delay. Left to slew alone, the longest ran
+# 300 um from one buffer.
+repair_design -max_wire_length 150
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
@@ -56,6 +225,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+if {$partition_lib ne ""} {
+  set partition_pins [get_pins -of_objects [get_cells u_search*] -filter "direction == input"]
+  report_checks -path_delay max -to $partition_pins -format full_clock_expanded -fields {slew cap fanout}
+  report_checks -path_delay max -from [get_cells u_search*] -format full_clock_expanded -fields {slew cap fanout}
+}
 if {[string trim $::env(TOP_PARTITION_LIB)] eq ""} {
   puts "place: no timing view of tcm_search yet, so paths into and out of the partitions are unconstrained"
 }

@@ -1,0 +1,387 @@
+source flow/top/corners.tcl
+read_corners slow fast
+read_db build/tcm_top/3_place.odb
+read_sdc constraints/tcm_top.func.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Odb keeps the escapes in the flattened names, and the timer wants them bare.
+proc timer_pin {inst pin} {
+  return [get_pins [string map {\\ {}} [$inst getName]]/$pin]
+}
+
+proc clock_driver {iterm} {
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+}
+
+proc mean_arrival {pins side} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_${side}_rise]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match *ICG* [get_name [get_lib_cells -of_objects [$pin instance]]]]} continue
+    if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] >= 0} { lappend pins $pin }
+  }
+  return $pins
+}
+
+# The insertion delay is the mean of the view's late rise and fall arcs on core_clk, as
+# CTS reads it.
+proc insertion_delay {liberty} {
+  set text [read [set channel [open $liberty]]]
+  close $channel
+  if {![regexp {pin\("core_clk"\)(.*?)pin\(} $text -> clock_pin]
+      || ![regexp {max_clock_tree_path.*?cell_rise.*?values\("([0-9.]+)"\).*?cell_fall.*?values\("([0-9.]+)"\)} \
+             $clock_pin -> rise fall]} {
+    error "cts: no clock tree arcs on core_clk in $liberty"
+  }
+  return [expr {($rise + $fall) / 2}]
+}
+set partition_lib [string trim $::env(TOP_PARTITION_LIB)]
+set slow_delay [insertion_delay $partition_lib]
+set fast_delay [insertion_delay [string map {_slow.lib _fast.lib} $partition_lib]]
+puts [format "cts: partitions' insertion delay %.1f ps at SS and %.1f ps at FF" $slow_delay $fast_delay]
+
+# MACRO NEIGHBOURS
+# The registers that send to and take from each row buffer and each partition, found by
+# timing while the macros are still clocked.
+set macros {}
+set neighbours {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [string map {\\ {}} [$inst getName]]
+  set registers {}
+  foreach path [find_timing_paths -to [get_pins $name/*] -group_path_count 5000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} { lappend registers [get_full_name [$start instance]]/CLK }
+  }
+  foreach path [find_timing_paths -from [get_cells $name] -group_path_count 5000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![$end is_top_level_port]} { lappend registers [get_full_name [$end instance]]/CLK }
+  }
+  dict set neighbours [$inst getName] [get_pins -quiet [lsort -unique $registers]]
+  puts "cts: [$inst getName] has [llength [dict get $neighbours [$inst getName]]] neighbouring registers"
+}
+
+# MACRO CLOCK PINS
+# The macros are taken off the tree and hung on it once it is built. The tree builder
+# would clock the row buffers with their registers and leave their 50 ps of hold to
+# padding. It would also balance each partition's pin with the top's registers by its
+# insertion delay, which it puts below the clock gates, where it costs the gates' enables
+# that delay.
+set macro_pins {}
+foreach inst $macros {
+  set pin [$inst findITerm [expr {[[$inst getMaster] getName] eq "tcm_search" ? "core_clk" : "clk"}]]
+  dict set macro_pins [$inst getName] [[$pin getMTerm] getName]
+  $pin disconnect
+}
+
+# CLOCK TREES
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -distance_between_buffers 50 -repair_clock_nets
+estimate_parasitics -placement
+report_register_latency
+
+# CORE_CLK DELAY
+# Each partition's pin must be clocked the partition's insertion delay ahead of the top's
+# registers, which is more than the tree leaves between the root muxes and the registers.
+# So each partition is hung on the output of the nearest copy of the mux, through a BUFx12
+# beside the mux and another beside its pin, and buffers then go one at a time after every
+# copy, ahead of all its other loads, until the top's registers are clocked that much after
+# the partitions' pins at SS.
+# The tree builder copies clock gates and the root muxes beside their loads (clone_1_...).
+proc mux_copies {name} {
+  return [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match $name [$inst getName]] && ![string match clone_*_$name [$inst getName]]} continue
+    set inst}]
+}
+
+proc add_delay {driver label} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[[$driver findITerm Y] getNet] getName]] \
+    -location "[expr {$x / double($micron)}] [expr {$y / double($micron) + 1.0}]" \
+    -buffer_name ${label}_buffer -net_name $label
+}
+
+set core_muxes [mux_copies u_core_clk_mux]
+set partitions [lmap inst $macros {if {[[$inst getMaster] getName] ne "tcm_search"} continue; set inst}]
+set partition_taps {}
+foreach inst $partitions {
+  set sink [$inst findITerm core_clk]
+  lassign [$sink getAvgXY] found x y
+  set nearest [lindex [lsort -real -index 0 [lmap mux $core_muxes {
+    lassign [[$mux findITerm Y] getAvgXY] found mux_x mux_y
+    list [expr {abs($mux_x - $x) + abs($mux_y - $y)}] $mux}]] 0 1]
+  $sink connect [[$nearest findITerm Y] getNet]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $inst core_clk] \
+    -location "[expr {$x / double($micron)}] [expr {[[$inst getBBox] yMin] / double($micron) - 2.0}]" \
+    -buffer_name clkbuf_[$inst getName]_pin -net_name [$inst getName]_clk
+  lassign [[$nearest findITerm Y] getAvgXY] found mux_x mux_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin [clock_driver $sink] A] \
+    -location "[expr {$mux_x / double($micron)}] [expr {$mux_y / double($micron) + 2.0}]" \
+    -buffer_name clkbuf_[$inst getName]_tap -net_name [$inst getName]_clk_trunk
+  lappend partition_taps [clock_driver [[clock_driver $sink] findITerm A]]
+}
+estimate_parasitics -placement
+set core_registers [register_clock_pins core_clk]
+set partition_clocks [lmap inst $partitions {timer_pin $inst core_clk}]
+set step 0.0
+set chain 0
+while {$chain < 40} {
+  set gap [expr {$slow_delay - ([mean_arrival $core_registers max] - [mean_arrival $partition_clocks max])}]
+  if {$gap < $step / 2} break
+  set before [mean_arrival $core_registers max]
+  foreach mux $core_muxes {
+    set loads [lmap pin [[[$mux findITerm Y] getNet] getITerms] {
+      if {![$pin isInputSignal] || [$pin getInst] in $partition_taps} continue
+      timer_pin [$pin getInst] [[$pin getMTerm] getName]}]
+    lassign [[$mux findITerm Y] getAvgXY] found mux_x mux_y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+      -location "[expr {$mux_x / double($micron)}] [expr {$mux_y / double($micron) + 1.0}]" \
+      -buffer_name core_clk_delay_buffer -net_name core_clk_delay
+  }
+  estimate_parasitics -placement
+  set step [expr {[mean_arrival $core_registers max] - $before}]
+  incr chain
+}
+puts [format "cts: %d buffers after each of %d core_clk root muxes, registers %.1f ps after the partitions' pins at SS and %.1f ps at FF" \
+  $chain [llength $core_muxes] [expr {[mean_arrival $core_registers max] - [mean_arrival $partition_clocks max]}] \
+  [expr {[mean_arrival $core_registers min] - [mean_arrival $partition_clocks min]}]]
+
+# CTRL_CLK DELAY
+# ctrl_clk meets core_clk at the register port. The ctrl tree is the smaller, so buffers go
+# one at a time after its root mux until the registers on the crossing paths of both clocks
+# are clocked together at SS. Every copy of the mux gets the same chain. The chain follows
+# the mux, which keeps both trees balanced in shift mode as well.
+proc crossing_pins {from to} {
+  set launch {}
+  set capture {}
+  foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 5000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {![$start is_top_level_port]} { lappend launch [get_full_name [$start instance]]/CLK }
+    if {![$end is_top_level_port]} { lappend capture [get_full_name [$end instance]]/CLK }
+  }
+  return [list [get_pins -quiet [lsort -unique $launch]] [get_pins -quiet [lsort -unique $capture]]]
+}
+lassign [crossing_pins ctrl_clk core_clk] ctrl_launch core_capture
+lassign [crossing_pins core_clk ctrl_clk] core_launch ctrl_capture
+set ctrl_pins [concat $ctrl_launch $ctrl_capture]
+set core_pins [concat $core_launch $core_capture]
+puts "cts: [llength $ctrl_pins] ctrl_clk and [llength $core_pins] core_clk register pins on crossing paths"
+
+set step 0.0
+set chain 0
+while {$chain < 40} {
+  set gap [expr {[mean_arrival $core_pins max] - [mean_arrival $ctrl_pins max]}]
+  if {$gap < $step / 2} break
+  set before [mean_arrival $ctrl_pins max]
+  foreach mux [mux_copies u_ctrl_clk_mux] {
+    add_delay $mux ctrl_clk_delay
+  }
+  estimate_parasitics -placement
+  set step [expr {[mean_arrival $ctrl_pins max] - $before}]
+  incr chain
+}
+puts [format "cts: %d buffers after each of %d ctrl_clk root muxes, crossing registers %.1f ps apart at SS and %.1f ps at FF" \
+  $chain [llength [mux_copies u_ctrl_clk_mux]] [expr {[mean_arrival $core_pins max] - [mean_arrival $ctrl_pins max]}] \
+  [expr {[mean_arrival $core_pins min] - [mean_arrival $ctrl_pins min]}]]
+
+# SCAN_CLK BALANCE
+# The tree builder copies each root mux towards its loads and balances the copies' func
+# clocks with a tree in front of them, which scan_clk does not pass. So scan_clk is defined
+# here for the measurement alone, and each copy's scan input gets buffers until it lags the
+# func input by the same time at every copy. Shift mode then sees the functional skew.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+estimate_parasitics -placement
+set copies [concat [mux_copies u_core_clk_mux] [mux_copies u_ctrl_clk_mux]]
+proc mux_lag {mux} {
+  return [expr {[get_property [timer_pin $mux A1] arrival_max_rise] - [get_property [timer_pin $mux B1] arrival_max_rise]}]
+}
+set lags [lmap mux $copies {mux_lag $mux}]
+set target [lindex [lsort -real $lags] end]
+foreach mux $copies {
+  lassign [[$mux findITerm Y] getAvgXY] found mux_x mux_y
+  set step 15.0
+  for {set count 0} {$count < 40} {incr count} {
+    set before [mux_lag $mux]
+    if {$target - $before < $step / 2} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [timer_pin $mux A1] \
+      -location "[expr {$mux_x / double($micron)}] [expr {$mux_y / double($micron) - 1.0}]" \
+      -buffer_name scan_clk_delay_buffer -net_name scan_clk_delay
+    estimate_parasitics -placement
+    set step [expr {[mux_lag $mux] - $before}]
+  }
+  puts [format "cts: %s scan input lags its func input by %.1f ps at SS after %d buffers (target %.1f)" \
+    [$mux getName] [mux_lag $mux] $count $target]
+}
+delete_clock [get_clocks scan_clk]
+
+# MACRO TAPS
+# Each macro's clock comes from the net of the core tree whose arrival fits best (other
+# macros' own buffers aside), through a BUFx12 beside that net's driver and another beside
+# the macro's pin, so that the tree itself only sees one more input. A partition's pin is
+# then clocked its insertion delay ahead of its own neighbouring registers at SS, so that
+# its registers are clocked with them. A row buffer is clocked 40 ps ahead of its registers
+# at FF, where its 50 ps of hold binds, so that hold is met with little padding. The choice
+# is made from the arrivals measured, and made again up to three times.
+proc tree_taps {} {
+  set taps {}
+  set front {}
+  foreach mux [mux_copies u_core_clk_mux] {
+    set output [$mux findITerm Y]
+    lappend taps [list [$output getNet] [get_property [timer_pin $mux Y] arrival_max_rise] \
+      [get_property [timer_pin $mux Y] arrival_min_rise] {*}[lrange [$output getAvgXY] 1 2]]
+    lappend front [$output getNet]
+  }
+  while {[llength $front]} {
+    set front [lassign $front net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match clkbuf_u_* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      lappend taps [list [$output getNet] [get_property [timer_pin $inst Y] arrival_max_rise] \
+        [get_property [timer_pin $inst Y] arrival_min_rise] {*}[lrange [$output getAvgXY] 1 2]]
+      lappend front [$output getNet]
+    }
+  }
+  return $taps
+}
+
+# The chain's delay is taken as measured, plus a wire term of 0.003 ps/um2 at FF and
+# 0.006 ps/um2 at SS times the change in the square of the wire's length from the tap to
+# the pin's buffer.
+proc retap {sink taps target side} {
+  set pin_buffer [clock_driver $sink]
+  set tap_buffer [clock_driver [$pin_buffer findITerm A]]
+  set input [$tap_buffer findITerm A]
+  lassign [[$pin_buffer findITerm A] getAvgXY] found x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set index [expr {$side eq "max" ? 1 : 2}]
+  set factor [expr {$side eq "max" ? 0.006 : 0.003}]
+  set squares {}
+  foreach tap $taps {
+    lassign $tap net late early tap_x tap_y
+    dict set squares $net [expr {((abs($tap_x - $x) + abs($tap_y - $y)) / double($micron)) ** 2}]
+  }
+  set current [lsearch -inline -index 0 $taps [$input getNet]]
+  set sink_pin [timer_pin [$sink getInst] [[$sink getMTerm] getName]]
+  set chain [expr {[get_property $sink_pin arrival_${side}_rise] - [lindex $current $index]
+                   - $factor * [dict get $squares [lindex $current 0]]}]
+  set best {}
+  foreach tap $taps {
+    set miss [expr {abs([lindex $tap $index] + $chain + $factor * [dict get $squares [lindex $tap 0]] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss {*}$tap] }
+  }
+  lassign $best miss net late early tap_x tap_y
+  $input disconnect
+  $input connect $net
+  $tap_buffer setLocation $tap_x $tap_y
+}
+
+proc macro_target {inst} {
+  global neighbours slow_delay
+  set registers [dict get $neighbours [$inst getName]]
+  if {[[$inst getMaster] getName] eq "tcm_search"} {
+    return [list max [expr {[mean_arrival $registers max] - $slow_delay}]]
+  }
+  return [list min [expr {[mean_arrival $registers min] - 40.0}]]
+}
+
+estimate_parasitics -placement
+set taps [tree_taps]
+set row_buffers [lmap inst $macros {if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue; set inst}]
+foreach inst $row_buffers {
+  [$inst findITerm clk] connect [lindex $taps 0 0]
+}
+estimate_parasitics -placement
+foreach inst $row_buffers {
+  set name [string map {\\ {}} [$inst getName]]
+  set label [string map {. _} $name]
+  set sink [$inst findITerm clk]
+  lassign [$sink getAvgXY] found x y
+  set box [$inst getBBox]
+  set side [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 3.0 : -3.0}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $inst clk] \
+    -location "[expr {$x / double($micron) + $side}] [expr {$y / double($micron)}]" \
+    -buffer_name clkbuf_${label}_pin -net_name ${label}_clk
+  lassign [[[lindex $taps 0 0] getFirstOutput] getAvgXY] found tap_x tap_y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin [clock_driver $sink] A] \
+    -location "[expr {$tap_x / double($micron)}] [expr {$tap_y / double($micron)}]" \
+    -buffer_name clkbuf_${label}_tap -net_name ${label}_clk_trunk
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  estimate_parasitics -placement
+  foreach inst $macros {
+    set sink [$inst findITerm [dict get $macro_pins [$inst getName]]]
+    lassign [macro_target $inst] side target
+    set sink_pin [timer_pin $inst [dict get $macro_pins [$inst getName]]]
+    if {abs([get_property $sink_pin arrival_${side}_rise] - $target) < 5} continue
+    retap $sink $taps $target $side
+  }
+}
+estimate_parasitics -placement
+foreach inst $macros {
+  set registers [dict get $neighbours [$inst getName]]
+  set sink [$inst findITerm [dict get $macro_pins [$inst getName]]]
+  set clock [timer_pin $inst [dict get $macro_pins [$inst getName]]]
+  set tap_buffer [clock_driver [[clock_driver $sink] findITerm A]]
+  puts [format "cts: %s pin clocked %.1f ps ahead of its %d registers at SS and %.1f ps at FF, from %s" [$inst getName] \
+    [expr {[mean_arrival $registers max] - [get_property $clock arrival_max_rise]}] [llength $registers] \
+    [expr {[mean_arrival $registers min] - [get_property $clock arrival_min_rise]}] \
+    [[[$tap_buffer findITerm A] getNet] getName]]
+}
+detailed_placement
+write_db build/tcm_top/4_1_tree.odb
+
+# REPAIR
+# Budgets count from the built tree from here on, and the shift enable stays free as in
+# placement, so that the chains get hold repair. The 5 ps of hold margin covers the
+# difference between these wire estimates and routed wires.
+set ::clock_tree_built 1
+read_sdc constraints/tcm_top.func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_corner_slack
+repair_design
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 5
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -setup
+report_clock_skew -hold
+report_register_latency
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { incr hold_buffers }
+}
+puts "cts: $hold_buffers hold buffers"
+report_corner_slack
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db build/tcm_top/4_cts.odb
