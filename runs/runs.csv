@@ -11,4 +11,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 010,2026-12-23,3ef99fe,tcm_search,clock tree,1.96,0.00,-5.64,,,6027,,005_search_backend.rst
 011,2026-12-23,3ef99fe,tcm_search,routing,-81.23,-1592.86,0.17,0,0,,,005_search_backend.rst
 012,2026-12-23,3ef99fe,tcm_search,final (sign-off),10.10,0.00,0.17,0,0,5977,40513,005_search_backend.rst
-013,2026-12-23,,tcm_search,gate-level simulation,,,,,,,,005_search_backend.rst
+013,2026-12-23,41f653c,tcm_search,gate-level simulation,,,,,,,,005_search_backend.rst
+014,2026-12-23,24f9974,tcm_top,placement with partition views,-21.29,-153.00,40.70,,,,,006_top_first_pass.rst
+015,2026-12-23,24f9974,tcm_top,clock tree,-613.98,-208013.53,1.45,,,,,006_top_first_pass.rst
+016,2026-12-23,24f9974,tcm_top,routed (sign-off),-804.92,-313265.28,-7.02,0,0,2727,17577,006_top_first_pass.rst
+017,2026-12-23,2eb2a01,tcm_top,placement,-177.34,-290508.16,40.76,,,,,006_top_first_pass.rst

@@ -1,0 +1,112 @@
+Runs 014 to 017: first pass of the top to GDS
+==============================================
+
+The top was taken through placement, clock trees, routing and GDS for the
+first time, with the partition's final abstract and its three timing views
+(run 012). Runs 014 to 016 use the RTL before commit 2eb2a01 (the synthesized
+netlist of run 007), run 017 the RTL after it. OpenROAD ran with four
+threads, detailed routing with eight. The sign-off figures come from
+``signoff run signoff/tcm_top.toml`` on the routed database of run 016, with
+every check but ``drc``, ``bench``, ``coverage`` and ``mutants``.
+
+Placement with the partition's views (run 014)
+----------------------------------------------
+
+The partitions' ``core_clk`` pins get a clock latency of minus their
+insertion delay (398.6 ps at SS, read from the view's clock-tree arcs), and
+the core reset stage with its gate is fixed in the south strip halfway
+between the ``pix_in_ready`` and ``res_out_valid`` pins for global placement.
+Long nets get a repeater at least every 80 um::
+
+    place: partitions' insertion delay 398.6 ps
+    worst slack max -21.29
+    worst slack min 40.70
+    tns max -153.00
+
+Run 009 had -375.79 ps on the reset stage's path to ``pix_in_ready``, which
+is now met.
+
+Clock trees (run 015)
+---------------------
+
+The partitions' pins and the row buffers' pins are taken off the tree and
+hung on each copy of the root mux, and a chain of buffers after every copy
+delays the top's registers until they are clocked as late as the
+partitions' registers::
+
+    cts: 8 buffers after each of 3 core_clk root muxes, registers 406.4 ps after the partitions' pins at SS
+    cts: 16 buffers after each of 2 ctrl_clk root muxes, crossing registers -10.8 ps apart at SS
+    slack slow setup: worst -613.98 ps, total negative -208013.53 ps
+    slack fast hold: worst 1.45 ps, total negative 0.00 ps
+
+The worst paths end at the enables of the distributor's clock gates::
+
+    u_search3/core_clk                     394.3
+    u_search3/pix_ready (tcm_search)      1139.9
+    wire5534/Y (BUFx16f)        258.4     1495.1
+    u_dist.u_broadcast_gate/ENA           1980.7   required 1390.9   slack -589.8
+
+The broadcast gate's enable depended on the partitions' ``pix_ready``
+through the grant, so the ready from partition 3 had to cross about 300 um
+of the south strip and the grant logic before the gate's clock, which comes
+about 260 ps ahead of its 262 registers. The clock trees also came out
+unbalanced: the gated branches were about 170 ps earlier than the free ones,
+and the clock skew at SS was 374 ps.
+
+Routing and GDS (run 016)
+-------------------------
+
+Global routing ended without overflow (M2 18.5%, M3 13.1% used), and
+detailed routing with 0 violations in 1,594 s. The GDS was streamed with the
+partition's GDS merged.
+
+=================================== ===========================================
+Sign-off item                       Run 016
+=================================== ===========================================
+Setup, func, SS / TT / FF           -805 / -477 / -294 ps (854 of 7,953 endpoints at SS)
+Hold, func, SS / FF                 -2.8 / -7.0 ps
+Hold, shift, SS / FF                -167 / -140 ps (skid buffer data from the pixel ports)
+Clock skew at SS                    374 ps
+Clock slew at TT                    78.5 ps on 2 pins (limit 60)
+Slew, func, SS                      47 pins over, worst 0.84 ns (limit 0.32)
+Routing, DRC                        0 router violations, DRC not run
+Placed cells, utilization           17,577, 72.8%
+=================================== ===========================================
+
+The gate-level, equivalence, RTL, structure, crossing, power and IR checks
+could not run, because the final netlist has a buffer and a net that are
+both named ``core_open_east2``, which Yosys refuses. Three nets added in
+placement (``partition_reset3``, ``core_open_east2``, ``core_open_west1``)
+were left unrouted or partly routed and their buffers without supply
+connections. The placement script now names buffers and nets apart.
+
+Placement after the distributor change (run 017)
+------------------------------------------------
+
+The RTL of commit 2eb2a01 opens the distributor's gates on registered state
+and lets the grant select the load inside the gated clock. The placement of
+the new netlist::
+
+    worst slack max -177.34
+    tns max -290508.16
+
+The gate enables are gone from the worst paths, which now end at the 262
+broadcast data registers: the ready of partition 3 crosses the south strip
+in one repeater stage of 271 ps, then the grant logic, then a buffer tree to
+the 262 load selects. Its clock tree stage was stopped after 41 minutes at
+-592 ps with 1,424 hold buffers, before routing.
+
+What this leaves
+----------------
+
+- The top's clock structure needs the delay ahead of the clock gates, so
+  that gated and free branches leave the root muxes together, and the
+  partitions' branch taken off before it.
+- The broadcast of one register to four partitions across 330 um does not
+  fit one cycle with a ready that comes back the same way. A copy of the
+  broadcast register per partition pair, placed in the south strip, or a
+  ready that runs one cycle ahead are the two candidates. This is the
+  RTL change that the freeze waits for.
+- Long nets need repeaters along the strips (47 slew misses at SS).
+- Shift-mode hold from the pixel ports into the skid buffers needs repair
+  with the shift constraints loaded.
