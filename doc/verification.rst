@@ -83,10 +83,8 @@ Readings of the specification
 Known weaknesses
 ----------------
 
-These mutants survive. The first four were shown by analysis and by a bench
-that hashed every top-level output in every cycle to change nothing at the
-ports. The last one came into the draw after the distributor's gate change
-and rests on analysis only.
+These mutants survive, and each was shown by analysis and by a bench that
+hashed every top-level output in every cycle to change nothing at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +104,6 @@ and rests on analysis only.
        entry 3 holds a live vector only when no push can come.
    * - ``tcm_search_seq``: reset value of ``pass_dy``
      - Starting a block sets ``pass_dy`` before any use.
-   * - ``tcm_search_seq``: ``pass_dy`` cleared while waiting instead of at
-       the block start
-     - The next centre comes at least three cycles after ``mv_valid``, so the
-       sequencer always waits a cycle or more, and ``pass_dy`` is zero when
-       the block starts either way.
 
 Not checked by the bench: that ``pix_in_ready`` is a register output (not
 visible at the ports), gate-level behaviour, and the scan chains, which the

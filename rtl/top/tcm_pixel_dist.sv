@@ -335,21 +335,16 @@ module tcm_pixel_dist (
     end
 
     // BROADCAST REGISTER
-    // The grant depends on the partitions' pix_ready, which comes from across the die, so
-    // the gate opens whenever any head beat could be forwarded and the grant selects the
-    // load inside the gated clock.
     clock_gate u_broadcast_gate (
         .clk         (clk),
-        .enable      ((forward_ready != 4'd0) || !reset_n),
+        .enable      (broadcast_load || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (broadcast_clk)
     );
 
     always_ff @(posedge broadcast_clk) begin
-        if (broadcast_load || !reset_n) begin
-            pix_kind <= grant_beat[261];
-            pix_data <= grant_beat[255:0];
-        end
+        pix_kind <= grant_beat[261];
+        pix_data <= grant_beat[255:0];
     end
 
     // FRAME START FORWARD
@@ -375,7 +370,7 @@ module tcm_pixel_dist (
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      ((forward_ready[d] && head_sof[d]) || !reset_n),
+            .enable      ((grant[d] && head_sof[d]) || !reset_n),
             .test_enable (scan_en),
             .gated_clk   (width_clk)
         );
@@ -383,7 +378,7 @@ module tcm_pixel_dist (
         always_ff @(posedge width_clk) begin
             if (!reset_n) begin
                 width <= 8'd0;
-            end else if (grant[d]) begin
+            end else begin
                 width <= copy_width[head_frame[d][0]];
             end
         end

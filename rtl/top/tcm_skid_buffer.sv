@@ -47,33 +47,26 @@ module tcm_skid_buffer #(
     assign head_load   = pop || (push && (count == 2'd0));
     assign second_load = push && (count == 2'd1) && !pop;
 
-    // The gates open on the count and the push alone. A pop comes from a partition's
-    // ready through the broadcast select, too late for a gate's enable, so it only
-    // selects the load inside the gated clock.
     clock_gate u_head_gate (
         .clk         (clk),
-        .enable      ((count != 2'd0) || push || !reset_n),
+        .enable      (head_load || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
 
     always_ff @(posedge head_clk) begin
-        if (head_load || !reset_n) begin
-            head_beat <= (count == 2'd2) ? second_beat : push_beat;
-        end
+        head_beat <= (count == 2'd2) ? second_beat : push_beat;
     end
 
     clock_gate u_second_gate (
         .clk         (clk),
-        .enable      ((push && (count != 2'd0)) || !reset_n),
+        .enable      (second_load || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (second_clk)
     );
 
     always_ff @(posedge second_clk) begin
-        if (second_load || !reset_n) begin
-            second_beat <= push_beat;
-        end
+        second_beat <= push_beat;
     end
 
     assign head_valid = (count != 2'd0);
