@@ -3,8 +3,9 @@ Runs 014 to 017: first pass of the top to GDS
 
 The top was taken through placement, clock trees, routing and GDS for the
 first time, with the partition's final abstract and its three timing views
-(run 012). Runs 014 to 016 use the RTL before commit 2eb2a01 (the synthesized
-netlist of run 007), run 017 the RTL after it. OpenROAD ran with four
+(run 012). Runs 014 to 016 use the RTL that the project has again after commit
+87fc8c0, run 017 the distributor change of commit 2eb2a01, which was taken
+back. OpenROAD ran with four
 threads, detailed routing with eight. The sign-off figures come from
 ``signoff run signoff/tcm_top.toml`` on the routed database of run 016, with
 every check but ``drc``, ``bench``, ``coverage`` and ``mutants``.
@@ -83,17 +84,26 @@ connections. The placement script now names buffers and nets apart.
 Placement after the distributor change (run 017)
 ------------------------------------------------
 
-The RTL of commit 2eb2a01 opens the distributor's gates on registered state
-and lets the grant select the load inside the gated clock. The placement of
-the new netlist::
+Commit 2eb2a01 opened the distributor's gates on registered state and let
+the grant select the load inside the gated clock. The placement of that
+netlist::
 
     worst slack max -177.34
     tns max -290508.16
 
-The gate enables are gone from the worst paths, which now end at the 262
+The gate enables left the worst paths, which then ended at the 262
 broadcast data registers: the ready of partition 3 crosses the south strip
 in one repeater stage of 271 ps, then the grant logic, then a buffer tree to
-the 262 load selects. Its clock tree stage was stopped after 41 minutes at
+the 262 load selects. The change also put a load multiplexer on each of the
+2,358 skid and broadcast bits, on that path, and synthesis mapped most of
+them to SLVT::
+
+    synthesis: 15,609 cells (11,262 before), SLVT 6,031 (38.6%)
+    build/tcm_top/3_place.def: 16464 cells, LVT 4503, RVT 6648, SLVT 5313 (32.3%)
+    FAIL SLVT share 32.3% is over 25.0%
+
+The change was taken back (commit 87fc8c0), so the top is again at the RTL
+of runs 014 to 016. Its clock tree stage had been ended at 41 minutes, at
 -592 ps with 1,424 hold buffers, before routing.
 
 What this leaves
