@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reading the requirements and
 the plan alone and working concrete cases through it. Each finding below was
 shown with a failing case, and the plan was changed before the RTL was
-written. A second reading of the plan later found five more cases (S1 to S5).
+written. A second reading of the plan later found five more cases (S1 to S5), and
+the first sign-off runs found one more (S6).
 The last column names the test or run that must show each fix. Where that
 test has not been run yet, the status column says so.
 
@@ -163,3 +164,14 @@ test has not been run yet, the status column says so.
        as a refused one.
      - Bench reset sweep: no handshake from the edge after the assertion edge
        until the port opens, and an access in the first open cycle.
+   * - S6
+     - serious
+     - Found by the sign-off crossing check on the first routed top. "Every
+       reset stage" included the synchronizer's first stage, so its output
+       fed the port gating and the distributor's clock-gate enables. An
+       assertion near a clock edge can leave that stage metastable, and the
+       value would spread into logic.
+     - Open. Close the ports from the second stage, one edge later than the
+       interface note now says, with the note and the bench changed to match.
+     - Sign-off ``crossings`` at the top (run 016), then the bench reset
+       sweep. Not fixed yet.

@@ -81,6 +81,33 @@ placement (``partition_reset3``, ``core_open_east2``, ``core_open_west1``)
 were left unrouted or partly routed and their buffers without supply
 connections. The placement script now names buffers and nets apart.
 
+Logic checks on a renamed copy
+------------------------------
+
+To see what the name clash hid, the three buffers whose names equal a net's
+(``partition_reset3``, ``core_open_east2``, ``core_open_west1``) were renamed
+in a copy of the run 016 database outside the flow, and the logic and power
+checks were run on that copy:
+
+- ``gatesim`` (24 runs on the synthesized and the final netlist), ``equiv``
+  and ``rtl`` pass.
+- ``structure`` lists two constant outputs (bit 0 of each AXI response) and
+  22 unread inputs (address bits 1:0, write data and strobes of bytes 1 and
+  3). Both are true of the register map and now stand under ``[[allow]]``
+  with their reasons; ``structure`` then passes.
+- ``crossings`` found 1,019 paths from ``core_clk`` to ``ctrl_clk``, the
+  status reads. The two clocks are divided from one source with aligned
+  edges, so the configuration now gives them as related clocks. What is
+  left is a true fault: the first stage of the core reset synchronizer feeds
+  the port gating and the distributor's gate enables, because the interface
+  note closes the ports on the edge after the assertion edge. A metastable
+  first stage would reach that logic. Closing the ports one edge later, from
+  the second stage, changes the interface note, the bench and the RTL, and
+  is left for the next RTL change.
+- ``power`` gives 240.5 mW at TT on the workload, 235.4 mW of it in the
+  partitions and row buffers (estimates on their views). ``ir`` could not
+  count the three buffers, whose supply pins were on no net.
+
 Placement after the distributor change (run 017)
 ------------------------------------------------
 

@@ -32,21 +32,21 @@ names its run, and `runs/runs.csv` gives the run's commit.
 | target | limit | measured | where |
 |---|---|---|---|
 | cycles per block per partition | at most 1,300 | 1,217 | bench workload run |
-| bench runs on RTL, both levels | all pass | 12 of 12 | `make function`, commit 2eb2a01 |
-| line and branch coverage | 90% | top 99.9% and 98.5%, partition 99.8% and 99.3% | `make function`, commit 2eb2a01 |
-| mutants caught | 26 of 30 and 14 of 20 | pass at both levels, survivors in doc/verification.rst | `make function`, commit 2eb2a01 |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 012, commit 2eb2a01 (database from 3ef99fe) |
+| bench runs on RTL, both levels | all pass | 12 of 12 | `make function`, commit 87fc8c0 |
+| line and branch coverage | 90% | top 99.9% and 98.6%, partition 99.8% and 99.4% | `make function`, commit 87fc8c0 |
+| mutants caught | 26 of 30 and 14 of 20 | pass at both levels, survivors in doc/verification.rst | `make function`, commit 87fc8c0 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 012, commit 24f9974 (database from 3ef99fe) |
 | partition setup and hold, SS and FF, OCV 5% | met | setup +10.1 ps (SS), hold +0.17 ps (FF) | run 012 |
 | partition DRC, routing, LVS | clean | DRC deck on 42 of 207 windows: no marker outside the 14 rules a stock block breaks; 0 router violations; LVS as signoff traces it (no ASAP7 deck) | run 012 |
 | partition static IR drop | 0.8% (its share) | VDD 0.47%, VSS 0.54% (estimate: SRAM power from typical views) | run 012 |
 | partition starting utilization | 56% | 55.8% at the floorplan, 72.8% routed | runs 003 and 012 |
 | scan chains in the partition | 8, within 10% | 709 to 710 flops | run 003, `make search-check` |
 | flops behind a clock gate | at least 80% | partition 94.15% (final), top 94.50% (placed) | `make gating-check` |
-| SLVT share | at most 25% | partition 13.0%, top 13.5%, at placement, no SLVT flop | runs 003 and 008, `make vt-check` |
+| SLVT share | at most 25% | partition 13.0%, top 13.4%, at placement, no SLVT flop | runs 003 and 014, `make vt-check` |
 | partition cells | about 24,000 (estimate) | 37,464 synthesized, 40,513 placed | run 012, estimate corrected |
 | top cells | about 14,000 (estimate) | 11,367 synthesized | run 007 |
-| top placed setup WNS, SS | no worse than -45 ps at this stage | -21.29 ps before the distributor change (run 014), -177.34 ps after it (run 017) | runs 014 and 017, open |
-| top setup and hold, SS and FF, routed | met | setup -805 ps at SS, hold -7.0 ps at FF (func), -167 ps (shift) | run 016, RTL before 2eb2a01, open |
+| top placed setup WNS, SS | no worse than -45 ps at this stage | -21.29 ps | run 014 |
+| top setup and hold, SS and FF, routed | met | setup -805 ps at SS, hold -7.0 ps at FF (func), -167 ps (shift) | run 016, open |
 | top routing | clean | 0 router violations, no global-route overflow; DRC not run | run 016 |
 | top outline | about 1.5:1 | 401.76 x 267.84 um, 1.50 | run 008 |
 | channels between partitions | at most 10 um | 4.32 um | run 008, `make top-check` |
@@ -60,17 +60,22 @@ and the own checks of scan shift, reset simulation, clock-gated share,
 floorplan and SLVT share. Open, each in `signoff/pending` with its figure:
 
 - The top's timing. Its first routed pass (run 016) misses setup by 805 ps
-  at SS. The distributor's gate enables were the worst paths and are fixed
-  in the RTL (commit 2eb2a01), but the broadcast of one register to four
-  partitions across 330 um still misses at placement (-177 ps, run 017), and
-  the top's clock trees need the delay ahead of the clock gates.
+  at SS, worst on a partition's ready through the broadcast grant into the
+  distributor's gate enables. Moving the ready to per-bit load selects
+  (run 017) cost 4,300 cells and an SLVT share of 32%, and was taken back.
+  The broadcast needs rebuilding, and the top's clock trees need their delay
+  ahead of the clock gates.
 - The top's logic and power checks, which could not read the netlist of
-  run 016, and its DRC, which has not run.
+  run 016 (on a renamed copy, gate-level simulation, equivalence and the
+  RTL check pass), and its DRC, which has not run.
+- The core reset synchronizer's first stage feeds the port gating (review
+  finding S6, from the sign-off crossing check). The fix moves the ports'
+  closing one edge later, in the interface note, the bench and the RTL.
 - Flat timing of the whole hierarchy and the two levels' IR drop added, both
   waiting for a final top database.
 
-RTL freeze has not been declared, since the broadcast path calls for an RTL
-change, so the outline is not yet part of the limits. The outlines are
+RTL freeze has not been declared, since the broadcast path and S6 call for
+RTL changes, so the outline is not yet part of the limits. The outlines are
 82.08 x 224.64 um (18,438 um2) for the partition and 401.76 x 267.84 um
 (107,607 um2) for the top.
 
