@@ -1,5 +1,5 @@
-Runs 014 to 017: first pass of the top to GDS
-==============================================
+Runs 014 to 018: first passes of the top to GDS
+===============================================
 
 The top was taken through placement, clock trees, routing and GDS for the
 first time, with the partition's final abstract and its three timing views
@@ -132,6 +132,31 @@ them to SLVT::
 The change was taken back (commit 87fc8c0), so the top is again at the RTL
 of runs 014 to 016. Its clock tree stage had been ended at 41 minutes, at
 -592 ps with 1,424 hold buffers, before routing.
+
+Third pass with the committed scripts (run 018)
+-----------------------------------------------
+
+``make top-final`` with the scripts of commit ec2b768 on the same netlist.
+The clock tree stage took 867 s (2,206 hold buffers), global routing 1,081 s
+with no overflow and 1,188 more hold buffers, detailed routing 1,527 s on
+eight threads with 0 violations. Extracted, and then
+``signoff run --only timing`` and ``--only layout``::
+
+    setup/func/SS  -0.77684 ns, u_search3/pix_ready to u_dist.u_broadcast_gate/ENA; 698 of 7953 endpoints miss
+    hold/func/FF   -0.013153 ns, pix_in_data[11] to u_dist.g_skid[2].u_skid.second_beat[11]
+    hold/shift/SS  -0.31639 ns, u_mfrow0.u_macro/rd_out[3] to u_pred.slot[0][15]
+    ir drop/VDD    5.454 % (at most 1.7), 38.2 mV at u_search1
+    ir drop/VSS    70.065 % (at most 1.7), 490 mV at wire6173 (144.99, 15.12)
+
+Grid, power, parasitics, placement, macros and routing pass, so the netlist
+names and the supply pins of the buffers added in placement are right now.
+The VSS drop comes from the power grid: the M5 straps under the partitions
+stop at y = 14.60 um, so the VSS rail at y = 15.12 um of the row under each
+partition has no vias. One more row out of the partition halo, or a smaller
+macro-grid halo in y, is the fix. The shift-mode hold misses come from
+``repair_design`` rebuffering the ``scan_clk`` net after the mux copies were
+balanced. The 52 slew misses lie on nets that cross the row of partitions
+through a channel at x = 193 to 205 um, where no row is left for a repeater.
 
 What this leaves
 ----------------

@@ -16,3 +16,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 015,2026-12-23,24f9974,tcm_top,clock tree,-613.98,-208013.53,1.45,,,,,006_top_first_pass.rst
 016,2026-12-23,24f9974,tcm_top,routed (sign-off),-804.92,-313265.28,-7.02,0,0,2727,17577,006_top_first_pass.rst
 017,2026-12-23,2eb2a01,tcm_top,placement,-177.34,-290508.16,40.76,,,,,006_top_first_pass.rst
+018,2026-12-23,ec2b768,tcm_top,routed (sign-off timing and layout),-776.84,-267200,-13.15,0,0,2716,17493,006_top_first_pass.rst

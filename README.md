@@ -25,7 +25,7 @@ strip, and the two 256x64 buffers in the east strip. Both are drawn by
 The partition `tcm_search` is signed off: `signoff run` gives SIGNOFF PASS
 on its routed database and GDS (run 012), and the same result again from a
 clean checkout through `make search-final`, which rebuilds an identical
-netlist. The top `tcm_top` has had its first pass to GDS (run 016) and is far
+netlist. The top `tcm_top` has had two passes to GDS (runs 016 and 018) and is far
 from closed, so **the design as a whole is not signed off**. Each figure
 names its run, and `runs/runs.csv` gives the run's commit.
 
@@ -46,28 +46,31 @@ names its run, and `runs/runs.csv` gives the run's commit.
 | partition cells | about 24,000 (estimate) | 37,464 synthesized, 40,513 placed | run 012, estimate corrected |
 | top cells | about 14,000 (estimate) | 11,367 synthesized | run 007 |
 | top placed setup WNS, SS | no worse than -45 ps at this stage | -21.29 ps | run 014 |
-| top setup and hold, SS and FF, routed | met | setup -805 ps at SS, hold -7.0 ps at FF (func), -167 ps (shift) | run 016, open |
-| top routing | clean | 0 router violations, no global-route overflow; DRC not run | run 016 |
+| top setup and hold, SS and FF, routed | met | setup -777 ps at SS, hold -13.2 ps at FF (func), -316 ps at SS (shift) | run 018, open |
+| top routing | clean | 0 router violations, no global-route overflow; DRC not run | run 018 |
 | top outline | about 1.5:1 | 401.76 x 267.84 um, 1.50 | run 008 |
 | channels between partitions | at most 10 um | 4.32 um | run 008, `make top-check` |
 | scan chains at the top | 8, within 10% | 7 of 458 to 459 (core), 1 of 97 (ctrl) | run 008, open |
 | flat timing across the hierarchy | met | not run on final databases | open |
-| IR drop of both levels added | 2.5% per rail | top not run | open |
+| top static IR drop | 1.7% (its share) | VDD 5.45%, VSS 70.1% (VSS rail under the partitions without vias) | run 018, open |
+| IR drop of both levels added | 2.5% per rail | fails with the top's figures | `make ir-sum`, open |
 | ECO change count | at most 10% per level | not started | |
 
 Closed: the partition (every sign-off check), the function at both levels,
 and the own checks of scan shift, reset simulation, clock-gated share,
 floorplan and SLVT share. Open, each in `signoff/pending` with its figure:
 
-- The top's timing. Its first routed pass (run 016) misses setup by 805 ps
-  at SS, worst on a partition's ready through the broadcast grant into the
+- The top's timing. Its routed passes (runs 016 and 018) miss setup by
+  about 780 to 805 ps at SS, worst on a partition's ready through the broadcast grant into the
   distributor's gate enables. Moving the ready to per-bit load selects
   (run 017) cost 4,300 cells and an SLVT share of 32%, and was taken back.
   The broadcast needs rebuilding, and the top's clock trees need their delay
   ahead of the clock gates.
-- The top's logic and power checks, which could not read the netlist of
-  run 016 (on a renamed copy, gate-level simulation, equivalence and the
-  RTL check pass), and its DRC, which has not run.
+- The top's power grid: VSS drops 70% because the rail of the row under
+  each partition has no vias (run 018).
+- The top's logic checks have not run on run 018 (on a renamed copy of run
+  016, gate-level simulation, equivalence and the RTL check pass), and its
+  DRC has not run.
 - The core reset synchronizer's first stage feeds the port gating (review
   finding S6, from the sign-off crossing check). The fix moves the ports'
   closing one edge later, in the interface note, the bench and the RTL.
