@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before any design work by reading the requirements and
 the plan alone and working concrete cases through it. Each finding below was
 shown with a failing case, and the plan was changed before the RTL was
-written. A second reading of the plan later found five more cases (S1 to S5), and
-the first sign-off runs found one more (S6).
+written. A second reading of the plan later found five more cases (S1 to S5),
+the first sign-off runs found one more (S6), and the first routed top two
+timing faults of the plan's handshakes (S7, S8). The review of that change
+found S9.
 The last column names the test or run that must show each fix. Where that
 test has not been run yet, the status column says so.
 
@@ -171,7 +173,48 @@ test has not been run yet, the status column says so.
        fed the port gating and the distributor's clock-gate enables. An
        assertion near a clock edge can leave that stage metastable, and the
        value would spread into logic.
-     - Open. Close the ports from the second stage, one edge later than the
-       interface note now says, with the note and the bench changed to match.
-     - Sign-off ``crossings`` at the top (run 016), then the bench reset
-       sweep. Not fixed yet.
+     - The ports close from the second stage, one edge later than before.
+       The interface note's reset table and text, and the bench's closed-port
+       checks and register-port accesses across a reset, changed to match.
+     - Sign-off ``crossings`` at the top (run 016 found it), and the bench
+       reset sweep and register-port reset runs, which pass with the change.
+   * - S7
+     - serious
+     - Found on the first routed top (run 018). The distributor's grant read
+       the four partitions' ``pix_ready`` in the same cycle, so the ready of
+       ``u_search3`` crossed about 330 um of the south strip into the grant and
+       the enable of the broadcast register's clock gate, which is clocked
+       about 200 ps ahead of its registers: setup missed by 777 ps at SS.
+     - The distributor registers each ``pix_ready`` and offers a partition a
+       beat only when it was ready in the last cycle and was offered nothing
+       in the last two. The partition's ready falls only after it takes a
+       beat, so every offer is taken in its cycle. A partition then gets at
+       most one beat in three cycles.
+     - RTL assertion that every offer is taken, in every bench run; bench
+       ``cycles_per_block`` (1,217 with the change, limit 1,300).
+   * - S8
+     - serious
+     - Found on the first routed top (run 018). The formatter's round-robin
+       grant read the partitions' ``res_valid`` and drove ``res_ready`` back in
+       the same cycle, so ``u_search0``'s result crossed about 330 um to the
+       east strip and back: setup missed by 439 ps at SS.
+     - Each partition's result is taken into a register beside its pins, and
+       ``res_ready`` is that register's empty flag (for partition 3 also the
+       row buffer's write flag). The arbiter works from those registers.
+     - Bench results equal the model in every run; flat timing of the result
+       path.
+   * - S9
+     - minor
+     - Review of the S7 change. At the first block of each row the partition
+       waits for about 204 beats of strips 2 to 4 and its current group. At
+       one beat in three cycles that takes about 616 cycles, against about
+       412 at one in two before. Worked at 1,236 cycles a block, a frame 8
+       blocks wide averages about 1,313 cycles a block and one 9 wide about
+       1,304, over the 1,300 limit (1,287 and 1,282 before). From 10 blocks
+       up the limit holds, and 2160p is 240 blocks wide.
+     - Open. A second registered flag from the partition, room for two beats,
+       would let the distributor offer two beats in three cycles. That changes
+       the partition, so it waits for the partition's next change. The
+       specification states the limit for frames narrower than ten blocks.
+     - Worked by hand from the RTL, not yet measured by a bench run on a
+       narrow frame.

@@ -38,16 +38,21 @@ Each reset is synchronized to its own clock, both edges, by a two-stage
 synchronizer. The core reset is then pipelined through one more stage at the
 top and one in each partition. A reset takes effect at the first rising edge
 of its clock that the synchronizer's first stage sees it low (the assertion
-edge). From the edge after the assertion edge every ready and valid output
-of that domain is low, and it stays low until every stage of that domain's
-reset pipeline has released. So no port of a domain can take a transfer
-while any logic of that domain is in reset.
+edge). The port gating is taken from the synchronizer's second stage, never
+from its first, whose output may be metastable. So from the second edge after
+the assertion edge every ready and valid output of that domain is low, and it
+stays low until every stage of that domain's reset pipeline has released. No
+port of a domain can take a transfer while any logic of that domain is in
+reset.
 
-A transfer whose handshake completes at the assertion edge itself is taken,
-and its data is then lost with the rest of the domain's state. This cannot
-be told apart from a refused transfer. After a core reset every partition
-discards pixel beats until a common frame start (see "Pixel input"), and
-after a register port reset the registers return to their reset values.
+A transfer into the block (a pixel beat, an AXI address or write data)
+whose handshake completes at the assertion edge or at the edge after it is
+taken, and its data is then lost with the rest of the domain's state, which
+cannot be told apart from a refused transfer. A result word or an AXI
+response that transfers at one of those edges is delivered. After a core
+reset every partition discards pixel beats until a common frame start (see
+"Pixel input"), and after a register port reset the registers return to
+their reset values.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -58,11 +63,11 @@ after a register port reset the registers return to their reset values.
      - ports open again
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles
-     - the edge after the assertion edge
+     - the second edge after the assertion edge
      - at most 6 ``core_clk`` edges after the first edge that sees ``core_rst_n`` high
    * - ``ctrl_rst_n``
      - 4 ``ctrl_clk`` cycles
-     - the ``ctrl_clk`` edge after the assertion edge
+     - the second ``ctrl_clk`` edge after the assertion edge
      - at most 4 ``ctrl_clk`` edges after the first edge that sees ``ctrl_rst_n`` high
 
 A core reset alone clears every partition, the distributor, the predictor and
@@ -373,7 +378,7 @@ because the partition is hardened on its own.
    * - ``pix_ready``
      - out
      - 1
-     - Register output. When high, a beat offered in this cycle is taken at the next edge.
+     - Register output. When high, a beat offered in this cycle is taken at the next edge. Falls only at the edge after a beat is taken, or while the partition is in reset.
    * - ``pmv_valid``
      - in
      - 1
@@ -401,7 +406,7 @@ because the partition is hardened on its own.
    * - ``res_ready``
      - in
      - 1
-     - The formatter takes it.
+     - The formatter takes it at the next edge. A register output, except that partition 3's is also low while the row buffer has a word to write.
    * - ``res_data``
      - out
      - 62
@@ -422,10 +427,16 @@ because the partition is hardened on its own.
 The distributor drives one broadcast register (``pix_kind``, ``pix_data``)
 for all four partitions and raises the ``pix_valid`` of exactly one of them.
 A beat transfers at an edge where that partition's ``pix_valid`` and
-``pix_ready`` are both high. The distributor loads a beat for a partition
-only while that partition's ``pix_ready`` is high, and keeps it offered on the
-broadcast register until it transfers. ``pix_valid`` is a register output and
-never depends on ``pix_ready``.
+``pix_ready`` are both high. The distributor registers each ``pix_ready`` and
+loads a beat for a partition only when that partition was ready in the last
+cycle and was offered nothing in the last two cycles. Since ``pix_ready`` falls
+only after a beat is taken, every offer transfers in the cycle it is made, and
+a partition gets at most one beat every three cycles. ``pix_valid`` is a
+register output and never depends on ``pix_ready``.
+
+The formatter takes each partition's result into a register of its own
+beside the partition's pins and drives ``res_ready`` from that register's
+empty flag, so neither handshake loops through the top in one cycle.
 
 The top answers ``pmv_ready`` with ``pmv_valid`` no later than 3 cycles
 after the ``mv_valid`` of the partition's previous block, when the wavefront

@@ -157,7 +157,11 @@ Block x of a row reads strips x to x+4 of that row (columns X-32 to X+47).
 The block whose compensated pass is still pending reads strips x-1 to x+3,
 so at most six slots are in use. The writer's slot-free flags are registered,
 which keeps it one strip behind the two that the slot count would allow. This
-costs nothing in steady state and a few cycles at the first block of a row.
+costs nothing in steady state. At the first block of a row the partition
+waits for about 200 beats of its first window, which at one beat in three
+cycles takes about 600 cycles. Spread over a row of W blocks this is about
+600/W cycles a block, so frames narrower than about ten blocks run over the
+1,300-cycle limit (review finding S9).
 
 Window read path
 ~~~~~~~~~~~~~~~~
@@ -239,11 +243,12 @@ Partition ``tcm_search`` (about 24,000 cells at P = 8):
 Top ``tcm_top`` (about 14,000 cells):
 
 - ``tcm_pixel_dist``: per-partition skid buffers, frame capture and
-  resynchronization, broadcast to the four partitions.
+  resynchronization, broadcast to the four partitions on registered readies.
 - ``tcm_predictor``: median vector predictor and wavefront scheduler, with
   one median and clamp path per partition, the histories and the row-buffer
   arbiter.
-- ``tcm_result_fmt``: round-robin result formatter.
+- ``tcm_result_fmt``: a result register per partition beside its pins, and a
+  round-robin formatter over those registers.
 - ``tcm_axi_regs``: AXI4-Lite register port on ``ctrl_clk``.
 - ``sram_256x64`` (two), ``clock_mux``, ``reset_sync``, ``clock_gate``.
 
@@ -279,9 +284,10 @@ edges to its clock, so no reset reaches logic or a port asynchronously. The
 core reset is then pipelined, one stage at the top and one in each
 partition. Every functional flop has a synchronous reset or none, because
 the kit's scan flops have no reset pin. The ready and valid outputs of each
-port are ANDed with every reset stage of their domain, and the top keeps a
-copy of the partition's stage for this, so a port opens only after the last
-stage releases. A clock gate's enable includes its domain's reset, so gated
+port are ANDed with every reset stage of their domain from the
+synchronizer's second stage on, and the top keeps a copy of the partition's
+stage for this, so a port opens only after the last stage releases. The
+synchronizer's first stage feeds nothing but the second. A clock gate's enable includes its domain's reset, so gated
 register groups are cleared too. The behaviour of each reset alone is in
 the interface note.
 
@@ -425,7 +431,7 @@ at about 275 ps.
    * - ``pix_ready``
      - out
      - 400
-     - up to 200 um and the distributor's select logic
+     - up to 330 um into the distributor's ready register
    * - ``pmv_*``
      - in
      - 200
@@ -437,11 +443,11 @@ at about 275 ps.
    * - ``res_ready``, ``cfg_width``
      - in
      - 300
-     - formatter grant or captured configuration, up to 150 um
+     - formatter's slice register beside the pins, or captured configuration up to 150 um
    * - ``res_valid``, ``res_data``
      - out
      - 250
-     - up to 200 um and a 4:1 select
+     - into the formatter's slice register beside the pins
    * - ``core_rst_n``
      - in
      - 250

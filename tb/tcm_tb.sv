@@ -709,7 +709,7 @@ module tcm_tb;
       core_opened = '0;
       first_transfer_after_release = -1;
     end
-    core_closed = core_in_reset ? core_edge > core_assert_edge
+    core_closed = core_in_reset ? core_edge > core_assert_edge + 1
                                 : core_edge <= core_release_edge + 3;
 
     // closed and reopened ports
@@ -762,8 +762,8 @@ module tcm_tb;
     hold_data = res_out_data;
 
     // A reset loses whatever the core held, including a transfer taken at
-    // the assertion edge itself.
-    if (core_in_reset && core_edge == core_assert_edge) begin
+    // the assertion edge or the edge after it.
+    if (core_in_reset && core_edge == core_assert_edge + 1) begin
       for (int p = 0; p < 4; p++) begin
         expected_frames[p].delete();
         expected_position[p] = 0;
@@ -808,7 +808,7 @@ module tcm_tb;
       ctrl_in_reset = 1'b0;
       ctrl_release_edge = ctrl_edge;
     end
-    ctrl_closed = ctrl_in_reset ? ctrl_edge > ctrl_assert_edge
+    ctrl_closed = ctrl_in_reset ? ctrl_edge > ctrl_assert_edge + 1
                                 : ctrl_edge <= ctrl_release_edge + 1;
 
     if (ctrl_closed && (s_axi_awready || s_axi_wready || s_axi_arready
@@ -857,12 +857,14 @@ module tcm_tb;
     int step;
     int lead;
     bit b_waiting;
+    int edges_in_reset;
     logic [1:0] b_seen;
 
     aw_done = 1'b0;
     w_done = 1'b0;
     b_done = 1'b0;
     b_waiting = 1'b0;
+    edges_in_reset = 0;
     b_seen = '0;
     completed = 1'b0;
     response = 2'bxx;
@@ -900,7 +902,10 @@ module tcm_tb;
         completed = 1'b1;
         break;
       end
-      if (!ctrl_rst_n && !hold_in_reset) break;
+      // The port closes from the second edge after the assertion edge, so an
+      // access not held through the reset may still complete at the edge after it.
+      edges_in_reset = ctrl_rst_n ? 0 : edges_in_reset + 1;
+      if (edges_in_reset == 2 && !hold_in_reset) break;
       @(negedge core_clk);
       step++;
     end
@@ -917,10 +922,12 @@ module tcm_tb;
                               output bit completed, output longint address_edge);
     bit ar_done;
     bit r_waiting;
+    int edges_in_reset;
     logic [33:0] r_seen;
 
     ar_done = 1'b0;
     r_waiting = 1'b0;
+    edges_in_reset = 0;
     r_seen = '0;
     completed = 1'b0;
     data = 32'hxxxxxxxx;
@@ -951,7 +958,10 @@ module tcm_tb;
       r_waiting = s_axi_rvalid && !s_axi_rready;
       r_seen = {s_axi_rresp, s_axi_rdata};
 
-      if (!ctrl_rst_n && !hold_in_reset) break;
+      // The port closes from the second edge after the assertion edge, so an
+      // access not held through the reset may still complete at the edge after it.
+      edges_in_reset = ctrl_rst_n ? 0 : edges_in_reset + 1;
+      if (edges_in_reset == 2 && !hold_in_reset) break;
       @(negedge core_clk);
     end
 
@@ -1076,10 +1086,12 @@ module tcm_tb;
     axi_acquire();
     if (with_core) core_rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
-    ctrl_step();
+    // The port still takes a transfer at the edge after the assertion edge, so the
+    // held read is offered only after it.
+    repeat (2) ctrl_step();
     fork
       begin
-        repeat (3) ctrl_step();
+        repeat (2) ctrl_step();
         ctrl_rst_n = 1'b1;
         if (with_core) core_rst_n = 1'b1;
       end

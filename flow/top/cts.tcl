@@ -285,8 +285,14 @@ proc retap {sink taps target side} {
   set sink_pin [timer_pin [$sink getInst] [[$sink getMTerm] getName]]
   set chain [expr {[get_property $sink_pin arrival_${side}_rise] - [lindex $current $index]
                    - $factor * [dict get $squares [lindex $current 0]]}]
+  # Taps more than 100 um away are taken only when none is nearer. The wire term
+  # misjudged the long ones by up to 250 ps at SS once routed.
+  set near [lmap tap $taps {
+    if {sqrt([dict get $squares [lindex $tap 0]]) > 100.0} continue
+    set tap}]
+  if {[llength $near] == 0} { set near $taps }
   set best {}
-  foreach tap $taps {
+  foreach tap $near {
     set miss [expr {abs([lindex $tap $index] + $chain + $factor * [dict get $squares [lindex $tap 0]] - $target)}]
     if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss {*}$tap] }
   }

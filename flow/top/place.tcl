@@ -70,7 +70,8 @@ foreach name {u_core_rst_sync.first_n$_DFF_P_ u_core_rst_sync.reset_n$_DFF_P_ co
   if {$inst eq "NULL"} { error "place: no reset register $name" }
   lappend stage $inst
 }
-set stage_nets [lmap inst $stage {[$inst findITerm QN] getNet}]
+# The synchronizer's first stage feeds only its second, and the other three feed the gate.
+set stage_nets [lmap inst [lrange $stage 1 end] {[$inst findITerm QN] getNet}]
 # Synthesis may put a buffer between a stage register and the gate. Scan inputs
 # on the same net do not count.
 set buffered {}
@@ -99,7 +100,7 @@ foreach net $stage_nets {
   }
 }
 if {[llength $merge] != 1} {
-  error "place: expected one gate fed by the four reset registers, found [llength $merge]"
+  error "place: expected one gate fed by the three reset registers after the first, found [llength $merge]"
 }
 
 proc net_loads {net} {
@@ -180,9 +181,29 @@ foreach inst $branches {
   $inst setPlacementStatus FIRM
 }
 
+# PIXEL HANDSHAKE REGISTERS
+# Each partition's pix_valid register and the register that samples its pix_ready
+# start just below the partition's pins. The pix_valid path into the partition's
+# staging gates leaves the top about 350 ps, and the wire across the south strip
+# belongs on the grant side of the register. Legalized with the rest afterwards.
+set handshake {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_dist\.(pix_valid|ready_seen)\[([0-3])\]} $name -> kind index]} continue
+  set partition [$block findInst u_search$index]
+  set pin [$partition findITerm [expr {$kind eq "pix_valid" ? "pix_valid" : "pix_ready"}]]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  $inst setLocation [expr {round($pin_x / double($row_height)) * $row_height}] [expr {$y - $row_height}]
+  $inst setPlacementStatus FIRM
+  lappend handshake $inst
+}
+if {[llength $handshake] != 8} {
+  error "place: expected 8 pixel handshake registers, found [llength $handshake]"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6
-foreach inst [concat $stage $merge $branches] {
+foreach inst [concat $stage $merge $branches $handshake] {
   $inst setPlacementStatus PLACED
 }
 foreach inst $branches {

@@ -82,7 +82,8 @@ module tcm_pixel_dist (
     logic [1:0]            grant_index;
     logic [1:0]            round_robin;
     logic [3:0]            broadcast_for;
-    logic                  broadcast_free;
+    logic [3:0]            offered_last;   // beat offered in the previous cycle
+    logic [3:0]            ready_seen;     // partition's pix_ready one cycle late
     logic                  broadcast_load;
     logic                  broadcast_clk;
     logic [BEAT-1:0]       grant_beat;
@@ -285,26 +286,37 @@ module tcm_pixel_dist (
     assign status_busy = |copy_in_use;
 
     // BROADCAST SELECT
-    // A partition gets no second beat straight after the first, because its pix_ready
-    // may fall with the first, and a beat stuck on the broadcast register blocks all four.
+    // The grant reads pix_ready one cycle late, so that no path runs from a partition's
+    // ready across the south strip into the grant. A partition's ready falls only after
+    // it takes a beat or while it is in reset, so a partition that was ready in the last
+    // cycle and was offered nothing in the last two cycles takes the beat in the cycle it
+    // is offered. Every offer therefore lasts one cycle, and a partition gets at most
+    // one beat in three cycles.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            ready_seen   <= 4'd0;
+            offered_last <= 4'd0;
+        end else begin
+            ready_seen   <= pix_ready;
+            offered_last <= broadcast_for;
+        end
+    end
+
     for (genvar d = 0; d < 4; d++) begin : g_forward
         assign forward_ready[d] = head_valid[d] && !discarding[d] && (!head_sof[d] || decided[d]);
-        assign eligible[d]      = forward_ready[d] && pix_ready[d] && !broadcast_for[d];
+        assign eligible[d]      = forward_ready[d] && ready_seen[d] && !broadcast_for[d] && !offered_last[d];
         assign skid_pop[d]      = grant[d]
                                   || (head_valid[d] && discarding[d] && !head_sof[d])
                                   || (check_one_hot[d] && (pick_discard || !pick_live));
     end
 
-    // The offer stays up whatever pix_ready does, so a partition's ready never
-    // comes back to it through the top in the same cycle.
-    assign pix_valid      = broadcast_for;
-    assign broadcast_free = (broadcast_for == 4'd0) || ((broadcast_for & pix_ready) != 4'd0);
+    assign pix_valid = broadcast_for;
 
     always_comb begin
         grant       = 4'd0;
         grant_index = 2'd0;
         for (int k = 3; k >= 0; k--) begin
-            if (broadcast_free && eligible[2'(k) + round_robin]) begin
+            if (eligible[2'(k) + round_robin]) begin
                 grant       = 4'd1 << (2'(k) + round_robin);
                 grant_index = 2'(k) + round_robin;
             end
@@ -325,14 +337,31 @@ module tcm_pixel_dist (
             broadcast_for <= 4'd0;
             round_robin   <= 2'd0;
         end else begin
-            if (broadcast_free) begin
-                broadcast_for <= grant;
-            end
+            broadcast_for <= grant;
             if (broadcast_load) begin
                 round_robin <= grant_index + 2'd1;
             end
         end
     end
+
+    // OFFER CHECKS
+    // Every offer is taken in its own cycle. The checks start after a reset of at
+    // least four cycles, and only they read these registers.
+    logic [2:0] reset_cycles = 3'd0;
+    logic       checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (reset_n) begin
+            reset_cycles <= 3'd0;
+        end else if (reset_cycles != 3'd4) begin
+            reset_cycles <= reset_cycles + 3'd1;
+        end
+        if (!reset_n && (reset_cycles == 3'd3)) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!reset_n || !checks_on) (pix_valid & ~pix_ready) == 4'd0);
 
     // BROADCAST REGISTER
     clock_gate u_broadcast_gate (

@@ -13,7 +13,7 @@ module tcm_result_fmt (
     input  logic              res_out_ready,
     output logic [63:0]       res_out_data,
 
-    input  logic              bottom_allowed,   // partition 3 result may leave
+    input  logic              bottom_allowed,   // partition 3 result may be taken
     output logic              bottom_taken,
     output logic [31:0]       result_count
 );
@@ -32,11 +32,49 @@ module tcm_result_fmt (
     logic [1:0]  round_robin;
     logic        accept;
     logic [63:0] accept_word;
+    logic [3:0]        slice_full;
+    logic [3:0]        slice_load;
+    logic [3:0][61:0]  slice_data;
+
+    // PARTITION SLICES
+    // Each partition's result is first taken into a register of its own beside the
+    // partition's pins, so that res_ready comes from a flop and the arbiter works from
+    // registers only. Partition 3's result is taken only while the row buffer can take
+    // its word, and the predictor sees that transfer.
+    for (genvar d = 0; d < 4; d++) begin : g_slice
+        logic        slice_clk;
+        logic [61:0] data;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (slice_load[d] || !reset_n),
+            .test_enable (scan_en),
+            .gated_clk   (slice_clk)
+        );
+
+        always_ff @(posedge slice_clk) begin
+            data <= res_data[d];
+        end
+
+        assign slice_data[d] = data;
+    end
+
+    assign res_ready    = ~slice_full & {bottom_allowed, 3'b111};
+    assign slice_load   = res_valid & res_ready;
+    assign bottom_taken = slice_load[3];
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            slice_full <= 4'd0;
+        end else begin
+            slice_full <= (slice_full & ~grant) | slice_load;
+        end
+    end
 
     // ARBITER
-    // Partitions see res_ready only while the spare register is empty, so the grant
-    // never waits on res_out_ready.
-    assign candidate = res_valid & {bottom_allowed, 3'b111} & {4{!spare_full}};
+    // The spare register holds a word while the output waits, so the grant never waits
+    // on res_out_ready.
+    assign candidate = slice_full & {4{!spare_full}};
 
     always_comb begin
         grant       = 4'd0;
@@ -49,10 +87,8 @@ module tcm_result_fmt (
         end
     end
 
-    assign res_ready    = grant;
-    assign accept       = (grant != 4'd0);
-    assign bottom_taken = grant[3];
-    assign accept_word  = {res_data[grant_index], grant_index};
+    assign accept      = (grant != 4'd0);
+    assign accept_word = {slice_data[grant_index], grant_index};
 
     // OUTPUT AND SPARE REGISTERS
     assign res_out_valid = out_full && port_open;

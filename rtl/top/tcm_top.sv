@@ -123,7 +123,9 @@ module tcm_top (
         core_partition_n <= core_reset_n;
     end
 
-    assign core_open = core_first_n && core_sync_n && core_reset_n && core_partition_n;
+    // The ports close from the synchronizer's second stage, never its first, whose
+    // output may be metastable.
+    assign core_open = core_sync_n && core_reset_n && core_partition_n;
 
     reset_sync u_ctrl_rst_sync (
         .clk        (ctrl_root),
@@ -132,7 +134,7 @@ module tcm_top (
         .reset_n    (ctrl_reset_n)
     );
 
-    assign ctrl_open = ctrl_first_n && ctrl_reset_n;
+    assign ctrl_open = ctrl_reset_n;
 
     // PARTITIONS
     tcm_search u_search0 (
