@@ -20,9 +20,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M7 takes about a tenth of the tracks over the partitions. The offset puts a VDD and a VSS strap
+# either side of each partition's vertical centre line, where the drop analysis draws
+# each M6 pin's current; partitions repeat every 86.4 um, eight M7 pitches.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 7.824
+# M8 and M9 carry no signals, so they take the widest straps the layers allow (2 um)
+# at the 1 um spacing that width needs. The mesh spreads each bump's current, and
+# its sheet resistance sets most of the drop over the partitions.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,7 +39,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITIONS
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tcm_search -halo {2.16 2.16 2.16 2.16}
+# The halo is one row short of the floorplan's above and below each partition. With the
+# full 2.16 um its edge falls on the VSS rail of the rows next to the partition, the M5
+# straps stop short of that rail and it gets no via along the whole partition row.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tcm_search -halo {2.16 1.89 2.16 1.89}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # ROW BUFFERS
