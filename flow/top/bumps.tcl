@@ -4,14 +4,14 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # BUMP ARRAY
 # Bumps stand on a 50 um grid centred on the die, VDD and VSS alternating in both
-# directions, each with a pad of 16 um.
+# directions, each with a pad of 16 um. Every bump whose pad lies on the die counts.
 set pitch 50.0
 set pad 16.0
 set die [$block getDieArea]
 set width [expr {[$die dx] / $micron}]
 set height [expr {[$die dy] / $micron}]
-set columns [expr {int($width / $pitch)}]
-set rows [expr {int($height / $pitch)}]
+set columns [expr {int(($width - $pad) / $pitch) + 1}]
+set rows [expr {int(($height - $pad) / $pitch) + 1}]
 set first_x [expr {($width - ($columns - 1) * $pitch) / 2}]
 set first_y [expr {($height - ($rows - 1) * $pitch) / 2}]
 
@@ -29,34 +29,34 @@ foreach name {VDD VSS} {
 }
 
 # FEED POINTS
-# Each bump feeds the strap of its net nearest to its centre, at five points along the
-# strap under the pad.
-proc distance {box x y} {
-  lassign $box left bottom right top
-  set dx [expr {max($left - $x, 0, $x - $right)}]
-  set dy [expr {max($bottom - $y, 0, $y - $top)}]
-  return [expr {hypot($dx, $dy)}]
-}
+# Each bump feeds every M9 strap of its net under its pad, at five points along the
+# strap within the pad.
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
+set half [expr {$pad / 2}]
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
     set x [expr {$first_x + $column * $pitch}]
     set y [expr {$first_y + $row * $pitch}]
-    set nearest [lindex [lsort -real -index 0 [lmap box [dict get $straps $net] {list [distance $box $x $y] $box}]] 0 1]
-    lassign $nearest left bottom right top
-    set vertical [expr {$top - $bottom > $right - $left}]
-    foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
-      if {$vertical} {
-        set point_x [expr {($left + $right) / 2}]
-        set point_y [expr {min(max($y + $offset, $bottom), $top)}]
-      } else {
-        set point_x [expr {min(max($x + $offset, $left), $right)}]
-        set point_y [expr {($bottom + $top) / 2}]
+    set fed 0
+    foreach box [dict get $straps $net] {
+      lassign $box left bottom right top
+      if {$right < $x - $half || $left > $x + $half || $top < $y - $half || $bottom > $y + $half} continue
+      set vertical [expr {$top - $bottom > $right - $left}]
+      foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
+        if {$vertical} {
+          set point_x [expr {($left + $right) / 2}]
+          set point_y [expr {min(max($y + $offset, $bottom), $top)}]
+        } else {
+          set point_x [expr {min(max($x + $offset, $left), $right)}]
+          set point_y [expr {($bottom + $top) / 2}]
+        }
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $point_x $point_y]
       }
-      dict lappend points $net [format {["M9", %.3f, %.3f]} $point_x $point_y]
+      incr fed
     }
+    if {$fed == 0} { error [format "bumps: no %s strap under the bump at %.1f %.1f um" $net $x $y] }
     dict incr bumps $net
   }
 }

@@ -232,6 +232,12 @@ foreach mux $copies {
 }
 delete_clock [get_clocks scan_clk]
 
+# The balance holds only while repair leaves these nets' buffers as they are. Run 018's
+# repair rebuffered them and shift mode lost 316 ps of hold.
+foreach net [$block getNets] {
+  if {[string match scan_clk* [$net getName]]} { $net setDoNotTouch 1 }
+}
+
 # MACRO TAPS
 # Each macro's clock comes from the net of the core tree whose arrival fits best (other
 # macros' own buffers aside), through a BUFx12 beside that net's driver and another beside

@@ -116,12 +116,28 @@ foreach inst $stage {
     if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && $cell ni $merge} { lappend merge $cell }
   }
 }
-set loads [net_loads [[[lindex $merge 0] findITerm Y] getNet]]
+set open_driver [lindex $merge 0]
+set loads [net_loads [[$open_driver findITerm Y] getNet]]
 while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-  lappend merge [[lindex $loads 0] getInst]
-  set loads [net_loads [[[[lindex $loads 0] getInst] findITerm Y] getNet]]
+  set open_driver [[lindex $loads 0] getInst]
+  lappend merge $open_driver
+  set loads [net_loads [[$open_driver findITerm Y] getNet]]
 }
 set open_loads $loads
+
+# Synthesis buffers that serve loads on both edges are taken out, so that the branches
+# below split core_open by side.
+for {set round 0} {1} {incr round} {
+  set inner [lmap pin $open_loads {
+    if {![string match BUF* [[[$pin getInst] getMaster] getName]]} continue
+    string map {\\ {}} [[$pin getInst] getName]}]
+  if {[llength $inner] == 0} break
+  if {$round == 5} { error "place: core_open buffers left after five rounds: $inner" }
+  set cells [get_cells $inner]
+  if {[llength $cells] != [llength $inner]} { error "place: core_open buffers not found: $inner" }
+  remove_buffers $cells
+  set open_loads [net_loads [[$open_driver findITerm Y] getNet]]
+}
 
 proc pins_centre {pattern} {
   set points {}
@@ -156,12 +172,35 @@ puts [format "place: reset stage of %d cells (%s) fixed in the south strip at %.
 set die [$block getDieArea]
 set row_left [[[$block findInst u_search0] getBBox] xMin]
 set row_right [[[$block findInst u_search3] getBBox] xMax]
+# Cells are not placed yet, so a load's side is that of the port its output reaches
+# within a few cells. Loads that reach no port serve the register port in the east strip.
+proc port_side {iterm} {
+  set block [ord::get_db_block]
+  set front [list [$iterm getInst]]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach inst $front {
+      foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        foreach bterm [[$pin getNet] getBTerms] {
+          lassign [bterm_centre $bterm] x
+          return [expr {$x < [[$block getDieArea] xMax] / 2 ? "west" : "east"}]
+        }
+        foreach load [[$pin getNet] getITerms] {
+          if {[$load isInputSignal]} { lappend next [$load getInst] }
+        }
+      }
+    }
+    set front $next
+  }
+  return east
+}
 set branches {}
 foreach side {west east} corner_x [list [expr {$row_left / 2}] [expr {($row_right + [$die xMax]) / 2}]] {
   set pins {}
   set pins_db {}
   foreach pin $open_loads {
-    if {($side eq "west") == ([lindex [$pin getAvgXY] 1] < [$die xMax] / 2)} {
+    if {[port_side $pin] eq $side} {
       lappend pins [timer_pin [$pin getInst] [[$pin getMTerm] getName]]
       lappend pins_db $pin
     }
@@ -181,24 +220,24 @@ foreach inst $branches {
   $inst setPlacementStatus FIRM
 }
 
-# PIXEL HANDSHAKE REGISTERS
-# Each partition's pix_valid register and the register that samples its pix_ready
-# start just below the partition's pins. The pix_valid path into the partition's
-# staging gates leaves the top about 350 ps, and the wire across the south strip
-# belongs on the grant side of the register. Legalized with the rest afterwards.
+# PIXEL VALID REGISTERS
+# Each partition's pix_valid register starts just below the partition's pin. The path
+# into the partition's staging gates leaves the top about 350 ps, so the wire across the
+# south strip belongs on the grant side of the register. The registers that sample
+# pix_ready stay free: placed under the partitions, they put the strip on the grant's
+# side (-110 ps at placement). Legalized with the rest afterwards.
 set handshake {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_dist\.(pix_valid|ready_seen)\[([0-3])\]} $name -> kind index]} continue
-  set partition [$block findInst u_search$index]
-  set pin [$partition findITerm [expr {$kind eq "pix_valid" ? "pix_valid" : "pix_ready"}]]
+  if {![regexp {^u_dist\.pix_valid\[([0-3])\]} $name -> index]} continue
+  set pin [[$block findInst u_search$index] findITerm pix_valid]
   lassign [$pin getAvgXY] found pin_x pin_y
   $inst setLocation [expr {round($pin_x / double($row_height)) * $row_height}] [expr {$y - $row_height}]
   $inst setPlacementStatus FIRM
   lappend handshake $inst
 }
-if {[llength $handshake] != 8} {
-  error "place: expected 8 pixel handshake registers, found [llength $handshake]"
+if {[llength $handshake] != 4} {
+  error "place: expected 4 pix_valid registers, found [llength $handshake]"
 }
 
 # GLOBAL PLACEMENT
