@@ -206,15 +206,18 @@ test has not been run yet, the status column says so.
    * - S9
      - minor
      - Review of the S7 change. At the first block of each row the partition
-       waits for about 204 beats of strips 2 to 4 and its current group. At
-       one beat in three cycles that takes about 616 cycles, against about
-       412 at one in two before. Worked at 1,236 cycles a block, a frame 8
-       blocks wide averages about 1,313 cycles a block and one 9 wide about
-       1,304, over the 1,300 limit (1,287 and 1,282 before). From 10 blocks
-       up the limit holds, and 2160p is 240 blocks wide.
+       waits for about 200 beats of strips 2 to 4 and its current group, at
+       one beat in three cycles (about 630 cycles, against about 412 at one in
+       two before). Counted over whole rows, a partition then takes 1,319
+       cycles a block on frames 8 blocks wide, 1,310 at 9 and 1,301 at 10,
+       over the 1,300 limit, and 1,274 at 16. The fit is 1,227 + 742/W, so
+       2160p (240 blocks) gives about 1,230.
      - Open. A second registered flag from the partition, room for two beats,
        would let the distributor offer two beats in three cycles. That changes
-       the partition, so it waits for the partition's next change. The
-       specification states the limit for frames narrower than ten blocks.
-     - Worked by hand from the RTL, not yet measured by a bench run on a
-       narrow frame.
+       the partition, so it waits for the partition's next change. The bench's
+       own figure averages the steps inside a row only, so it reads 1,217 to
+       1,223 at these widths and does not see the row start.
+     - Bench workload on 8, 9, 10 and 16 blocks wide frames, 12 and 16
+       blocks tall, five seeds each, timed from the results at the port
+       (run outside CI with a width option in the case generator, not
+       committed).

@@ -159,8 +159,8 @@ so at most six slots are in use. The writer's slot-free flags are registered,
 which keeps it one strip behind the two that the slot count would allow. This
 costs nothing in steady state. At the first block of a row the partition
 waits for about 200 beats of its first window, which at one beat in three
-cycles takes about 600 cycles. Spread over a row of W blocks this is about
-600/W cycles a block, so frames narrower than about ten blocks run over the
+cycles takes about 630 cycles. Counted over whole rows a block then takes
+about 1,227 + 742/W cycles, so frames narrower than 11 blocks run over the
 1,300-cycle limit (review finding S9).
 
 Window read path
@@ -303,7 +303,7 @@ test enable driven by ``scan_en``. Every register group with a load enable
 is gated, and at least 80% of the flops sit behind a gate.
 
 At the top the ``ctrl_clk`` root holds only 97 flops, so it gets one chain of
-its own and the other seven chains share the 3,211 flops of the core root
+its own and the other seven chains share the 3,471 flops of the core root
 within one flop of each other. Balance within 10% is met inside each root
 only. Chains through SDFH flops invert at every stage, and the stitching
 report (``scan_chains.txt``) gives each chain's order and polarity.

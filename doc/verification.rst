@@ -109,6 +109,13 @@ Not checked by the bench: that ``pix_in_ready`` is a register output (not
 visible at the ports), gate-level behaviour, and the scan chains, which the
 scan shift simulation is to cover after stitching.
 
+The ``cycles_per_block`` figure is the mean step between results of one
+partition inside a row, from the third column on. It leaves out the first
+block of each row, which waits about 630 cycles for its window (review
+finding S9), so it reads 1,217 on the 8-block-wide workload where whole rows
+take about 1,319 cycles a block. The bench also takes frames of at most 16
+blocks of width, so 2160p widths are not run.
+
 Own checks
 ----------
 

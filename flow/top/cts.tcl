@@ -291,10 +291,15 @@ proc retap {sink taps target side} {
   set sink_pin [timer_pin [$sink getInst] [[$sink getMTerm] getName]]
   set chain [expr {[get_property $sink_pin arrival_${side}_rise] - [lindex $current $index]
                    - $factor * [dict get $squares [lindex $current 0]]}]
-  # Taps more than 100 um away are taken only when none is nearer. The wire term
-  # misjudged the long ones by up to 250 ps at SS once routed.
+  # A row buffer takes a tap more than 100 um away only when none is nearer. The wire
+  # term misjudged the long ones by up to 250 ps at SS once routed. A partition takes a
+  # tap on the trunk only, a root mux or its delay chain: a leaf tap near its pin was
+  # misjudged by 330 ps and cost 3,900 hold buffers.
   set near [lmap tap $taps {
-    if {sqrt([dict get $squares [lindex $tap 0]]) > 100.0} continue
+    set driver [[[lindex $tap 0] getFirstOutput] getInst]
+    if {$side eq "min" && sqrt([dict get $squares [lindex $tap 0]]) > 100.0} continue
+    if {$side eq "max" && ![string match *u_core_clk_mux [$driver getName]]
+        && ![string match core_clk_delay_buffer* [$driver getName]]} continue
     set tap}]
   if {[llength $near] == 0} { set near $taps }
   set best {}
