@@ -140,12 +140,22 @@ foreach inst $partitions {
 estimate_parasitics -placement
 set core_registers [register_clock_pins core_clk]
 set partition_clocks [lmap inst $partitions {timer_pin $inst core_clk}]
-set step 0.0
+# The chain's buffers gain about 1.9 times as much delay from FF to SS as the partition's
+# tree does (1.57), so no length matches both corners. Buffers are added while they bring
+# the sum of the two corners' misses down, with steps measured after each buffer.
+proc chain_miss {slow_step fast_step} {
+  global core_registers partition_clocks slow_delay fast_delay
+  set slow [expr {[mean_arrival $core_registers max] - [mean_arrival $partition_clocks max] + $slow_step - $slow_delay}]
+  set fast [expr {[mean_arrival $core_registers min] - [mean_arrival $partition_clocks min] + $fast_step - $fast_delay}]
+  return [expr {abs($slow) + abs($fast)}]
+}
+set slow_step 26.0
+set fast_step 14.0
 set chain 0
 while {$chain < 40} {
-  set gap [expr {$slow_delay - ([mean_arrival $core_registers max] - [mean_arrival $partition_clocks max])}]
-  if {$gap < $step / 2} break
+  if {[chain_miss $slow_step $fast_step] >= [chain_miss 0 0]} break
   set before [mean_arrival $core_registers max]
+  set before_fast [mean_arrival $core_registers min]
   foreach mux $core_muxes {
     set loads [lmap pin [[[$mux findITerm Y] getNet] getITerms] {
       if {![$pin isInputSignal] || [$pin getInst] in $partition_taps} continue
@@ -156,8 +166,10 @@ while {$chain < 40} {
       -buffer_name core_clk_delay_buffer -net_name core_clk_delay
   }
   estimate_parasitics -placement
-  set step [expr {[mean_arrival $core_registers max] - $before}]
+  set slow_step [expr {max(5.0, [mean_arrival $core_registers max] - $before)}]
+  set fast_step [expr {max(3.0, [mean_arrival $core_registers min] - $before_fast)}]
   incr chain
+  puts [format "cts: delay buffer %d, steps %.1f ps at SS and %.1f ps at FF" $chain $slow_step $fast_step]
 }
 puts [format "cts: %d buffers after each of %d core_clk root muxes, registers %.1f ps after the partitions' pins at SS and %.1f ps at FF" \
   $chain [llength $core_muxes] [expr {[mean_arrival $core_registers max] - [mean_arrival $partition_clocks max]}] \
@@ -307,6 +319,13 @@ proc retap {sink taps target side} {
     set miss [expr {abs([lindex $tap $index] + $chain + $factor * [dict get $squares [lindex $tap 0]] - $target)}]
     if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss {*}$tap] }
   }
+  # A row buffer with no near tap within 20 ps looks further.
+  if {$side eq "min" && [lindex $best 0] > 20.0} {
+    foreach tap $taps {
+      set miss [expr {abs([lindex $tap $index] + $chain + $factor * [dict get $squares [lindex $tap 0]] - $target)}]
+      if {$miss < [lindex $best 0]} { set best [list $miss {*}$tap] }
+    }
+  }
   lassign $best miss net late early tap_x tap_y
   $input disconnect
   $input connect $net
@@ -379,7 +398,10 @@ estimate_parasitics -placement
 report_corner_slack
 repair_design
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5
+# The partitions' registers are clocked up to 50 ps after the top's at FF (see the chain
+# above), so every path into a partition needs hold delay. That took more than the
+# resizer's default of 20% new buffers.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 detailed_placement
 check_placement -verbose

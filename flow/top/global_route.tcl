@@ -27,7 +27,7 @@ unset_case_analysis [get_ports scan_en]
 report_corner_slack
 repair_design
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 global_route -start_incremental
 detailed_placement

@@ -82,7 +82,7 @@ module tcm_pixel_dist (
     logic [1:0]            grant_index;
     logic [1:0]            round_robin;
     logic [3:0]            broadcast_for;
-    logic [3:0]            offered_last;   // beat offered in the previous cycle
+    logic [3:0][1:0]       offer_wait;     // cycles until a partition may be offered again
     logic [3:0]            ready_seen;     // partition's pix_ready one cycle late
     logic                  broadcast_load;
     logic                  broadcast_clk;
@@ -291,20 +291,27 @@ module tcm_pixel_dist (
     // it takes a beat or while it is in reset, so a partition that was ready in the last
     // cycle and was offered nothing in the last two cycles takes the beat in the cycle it
     // is offered. Every offer therefore lasts one cycle, and a partition gets at most
-    // one beat in three cycles.
+    // one beat in three cycles. The wait is counted here rather than read back from
+    // pix_valid, whose registers sit under the partitions.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            ready_seen   <= 4'd0;
-            offered_last <= 4'd0;
+            ready_seen <= 4'd0;
+            offer_wait <= '0;
         end else begin
-            ready_seen   <= pix_ready;
-            offered_last <= broadcast_for;
+            ready_seen <= pix_ready;
+            for (int d = 0; d < 4; d++) begin
+                if (grant[d]) begin
+                    offer_wait[d] <= 2'd2;
+                end else if (offer_wait[d] != 2'd0) begin
+                    offer_wait[d] <= offer_wait[d] - 2'd1;
+                end
+            end
         end
     end
 
     for (genvar d = 0; d < 4; d++) begin : g_forward
         assign forward_ready[d] = head_valid[d] && !discarding[d] && (!head_sof[d] || decided[d]);
-        assign eligible[d]      = forward_ready[d] && ready_seen[d] && !broadcast_for[d] && !offered_last[d];
+        assign eligible[d]      = forward_ready[d] && ready_seen[d] && (offer_wait[d] == 2'd0);
         assign skid_pop[d]      = grant[d]
                                   || (head_valid[d] && discarding[d] && !head_sof[d])
                                   || (check_one_hot[d] && (pick_discard || !pick_live));
