@@ -172,12 +172,13 @@ puts [format "place: reset stage of %d cells (%s) fixed in the south strip at %.
 set die [$block getDieArea]
 set row_left [[[$block findInst u_search0] getBBox] xMin]
 set row_right [[[$block findInst u_search3] getBBox] xMax]
-# Cells are not placed yet, so a load's side is that of the port its output reaches
-# within a few cells. Loads that reach no port serve the register port in the east strip.
+# Cells are not placed yet, so a load's side is found from its fan-out: the first port it
+# reaches through logic, or the first register, which keeps its unit's name. Only the
+# distributor lies in the west.
 proc port_side {iterm} {
   set block [ord::get_db_block]
   set front [list [$iterm getInst]]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 6} {incr depth} {
     set next {}
     foreach inst $front {
       foreach pin [$inst getITerms] {
@@ -187,7 +188,12 @@ proc port_side {iterm} {
           return [expr {$x < [[$block getDieArea] xMax] / 2 ? "west" : "east"}]
         }
         foreach load [[$pin getNet] getITerms] {
-          if {[$load isInputSignal]} { lappend next [$load getInst] }
+          if {![$load isInputSignal]} continue
+          set cell [$load getInst]
+          if {[[$cell getMaster] isSequential]} {
+            return [expr {[string match u_dist.* [$cell getName]] ? "west" : "east"}]
+          }
+          lappend next $cell
         }
       }
     }
