@@ -17,3 +17,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 016,2026-12-23,24f9974,tcm_top,routed (sign-off),-804.92,-313265.28,-7.02,0,0,2727,17577,006_top_first_pass.rst
 017,2026-12-23,2eb2a01,tcm_top,placement,-177.34,-290508.16,40.76,,,,,006_top_first_pass.rst
 018,2026-12-23,ec2b768,tcm_top,routed (sign-off timing and layout),-776.84,-267200,-13.15,0,0,2716,17493,006_top_first_pass.rst
+019,2026-12-23,1cd6871,tcm_top,placement,-109.23,-16518.60,40.03,,,,,007_top_handshakes.rst
+019,2026-12-23,1cd6871,tcm_top,clock tree,-587.33,-156412.78,3.56,,,,,007_top_handshakes.rst
+019,2026-12-23,1cd6871,tcm_top,global route,-681.94,-233233.34,-29.84,0,,,,007_top_handshakes.rst
+019,2026-12-23,1cd6871,tcm_top,routed (sign-off timing and layout),-765.59,-203100,-31.98,0,0,2892,18882,007_top_handshakes.rst
+020,2026-12-23,eaa10cf,tcm_top,placement,-52.80,-2768.82,40.20,,,,,007_top_handshakes.rst
+020,2026-12-23,eaa10cf,tcm_top,clock tree,-442.47,-90470.74,-0.71,,,,,007_top_handshakes.rst
+020,2026-12-23,eaa10cf,tcm_top,global route,-431.17,-109092.24,-0.22,0,,,,007_top_handshakes.rst
+020,2026-12-23,eaa10cf,tcm_top,routed (sign-off but drc),-502.86,-126600,-38.08,0,0,2848,18253,007_top_handshakes.rst
