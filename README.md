@@ -44,7 +44,7 @@ run's commit.
 | partition starting utilization | 56% | 55.8% at the floorplan, 72.8% routed | runs 003 and 012 |
 | scan chains in the partition | 8, within 10% | 709 to 710 flops | run 003, `make search-check` |
 | flops behind a clock gate | at least 80% | partition 94.15% (final), top 94.50% (placed, run 014) | `make gating-check` |
-| SLVT share | at most 25% | partition 13.0%, top 10.2%, at placement, no SLVT flop | `make vt-check`, CI at ab059dd |
+| SLVT share | at most 25% | partition 13.0% (placed), top 11.2% (routed, run 020), no SLVT flop | `make vt-check`, `scripts/check_vt_share.py` |
 | partition cells | about 24,000 (estimate) | 37,464 synthesized, 40,513 placed | run 012, estimate corrected |
 | top cells | about 14,000 (estimate) | 11,655 synthesized, 18,253 placed | run 020 |
 | top setup and hold, SS and FF, routed | met | setup -503 ps at SS, hold -38 ps at FF (func), -212 ps at FF (shift) | run 020, open |
