@@ -24,4 +24,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 020,2026-12-23,eaa10cf,tcm_top,placement,-52.80,-2768.82,40.20,,,,,007_top_handshakes.rst
 020,2026-12-23,eaa10cf,tcm_top,clock tree,-442.47,-90470.74,-0.71,,,,,007_top_handshakes.rst
 020,2026-12-23,eaa10cf,tcm_top,global route,-431.17,-109092.24,-0.22,0,,,,007_top_handshakes.rst
-020,2026-12-23,eaa10cf,tcm_top,routed (sign-off but drc),-502.86,-126600,-38.08,0,0,2848,18253,007_top_handshakes.rst
+020,2026-12-23,eaa10cf,tcm_top,routed (sign-off),-502.86,-126600,-38.08,0,0,2848,18253,007_top_handshakes.rst
