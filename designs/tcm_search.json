@@ -31,6 +31,7 @@
     "files": [
       "rtl/common/clock_gate.sv",
       "rtl/common/clock_mux.sv",
+      "rtl/common/reset_stage.sv",
       "rtl/common/reset_sync.sv",
       "rtl/common/sram_256x128.sv",
       "rtl/common/sram_256x64.sv",

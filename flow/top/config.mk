@@ -5,6 +5,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard rtl/top/*.sv)) \
                        rtl/common/clock_gate.sv \
                        rtl/common/clock_mux.sv \
+                       rtl/common/reset_stage.sv \
                        rtl/common/reset_sync.sv \
                        rtl/common/sram_256x64.sv \
                        $(sort $(wildcard rtl/search/*.sv)) \

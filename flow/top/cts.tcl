@@ -90,9 +90,77 @@ foreach inst $macros {
 }
 
 # CLOCK TREES
+# The tree builder treats each clock gate as a macro and balances the gates' trees
+# against the ungated registers' tree with delay buffers from its own estimate. In run
+# 020 that left one root mux copy 240 ps behind the other and the ungated registers up to
+# 300 ps after the gated ones once routed. Its delay buffers are left out, and the
+# groups are balanced below from measured arrivals.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -distance_between_buffers 50 -repair_clock_nets
+  -sink_clustering_enable -distance_between_buffers 50 -repair_clock_nets -delay_buffer_derate 0
 estimate_parasitics -placement
+report_register_latency
+
+# GROUP BALANCE
+# Registers are grouped by the cell that their clock passes last before the tree below
+# it: a clock gate, or for ungated registers the tree buffer next to a root mux. Each
+# group whose mean arrival at SS lies more than half a step before the latest group's
+# gets buffers in front of that cell, counted from the measured step, and the
+# measurement is repeated.
+proc group_root {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm CLK]
+  set below $inst
+  while {1} {
+    set driver [clock_driver $iterm]
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return [list $driver CLK] }
+    if {[string match AO22* $master]} { return [list $below [expr {$below eq $inst ? "CLK" : "A"}]] }
+    set below $driver
+    set iterm [$driver findITerm A]
+  }
+}
+
+proc clock_groups {clock} {
+  set groups [dict create]
+  foreach pin [register_clock_pins $clock] {
+    set root [group_root $pin]
+    if {$root eq ""} continue
+    dict lappend groups $root $pin
+  }
+  return $groups
+}
+
+foreach clock {core_clk ctrl_clk} {
+  set step 25.0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set groups [clock_groups $clock]
+    set means [dict map {root pins} $groups {mean_arrival $pins max}]
+    set target [tcl::mathop::max {*}[dict values $means]]
+    set added 0
+    dict for {root mean} $means {
+      set count [expr {int(round(($target - $mean) / $step))}]
+      if {$count <= 0} continue
+      lassign $root inst pin
+      lassign [[$inst findITerm $pin] getAvgXY] found x y
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [timer_pin $inst $pin] \
+          -location "[expr {$x / double($micron)}] [expr {$y / double($micron) + 1.0}]" \
+          -buffer_name ${clock}_group_buffer -net_name ${clock}_group
+      }
+      incr added $count
+    }
+    puts [format "cts: %s pass %d, %d groups, latest %.1f ps at SS, %d buffers added" \
+      $clock $pass [dict size $groups] $target $added]
+    if {$added == 0} break
+  }
+}
+estimate_parasitics -placement
+foreach clock {core_clk ctrl_clk} {
+  set means [lsort -real [dict values [dict map {root pins} [clock_groups $clock] {mean_arrival $pins max}]]]
+  puts [format "cts: %s group means %.1f to %.1f ps at SS" $clock [lindex $means 0] [lindex $means end]]
+}
 report_register_latency
 
 # CORE_CLK DELAY
@@ -304,7 +372,8 @@ proc retap {sink taps target side} {
   set chain [expr {[get_property $sink_pin arrival_${side}_rise] - [lindex $current $index]
                    - $factor * [dict get $squares [lindex $current 0]]}]
   # A row buffer takes a tap more than 100 um away only when none is nearer. The wire
-  # term misjudged the long ones by up to 250 ps at SS once routed. A partition takes a
+  # term misjudged the long ones by up to 250 ps at SS once routed, and in run 020 a far
+  # tap chosen for a better estimate clocked u_mfrow1 456 ps early. A partition takes a
   # tap on the trunk only, a root mux or its delay chain: a leaf tap near its pin was
   # misjudged by 330 ps and cost 3,900 hold buffers.
   set near [lmap tap $taps {
@@ -318,13 +387,6 @@ proc retap {sink taps target side} {
   foreach tap $near {
     set miss [expr {abs([lindex $tap $index] + $chain + $factor * [dict get $squares [lindex $tap 0]] - $target)}]
     if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss {*}$tap] }
-  }
-  # A row buffer with no near tap within 20 ps looks further.
-  if {$side eq "min" && [lindex $best 0] > 20.0} {
-    foreach tap $taps {
-      set miss [expr {abs([lindex $tap $index] + $chain + $factor * [dict get $squares [lindex $tap 0]] - $target)}]
-      if {$miss < [lindex $best 0]} { set best [list $miss {*}$tap] }
-    }
   }
   lassign $best miss net late early tap_x tap_y
   $input disconnect

@@ -21,11 +21,6 @@ proc clock_driver {iterm} {
   }
 }
 
-proc bterm_centre {bterm} {
-  set box [$bterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # ROUTING AND PARASITICS
 # Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry the supply only.
 source $platform/setRC.tcl
@@ -57,181 +52,15 @@ if {$partition_lib ne ""} {
   set_clock_latency -max [expr {-$partition_delay}] [get_pins u_search*/core_clk]
 }
 
-# RESET STAGE
-# The reset registers and the gate that merges them into core_open hold pix_in_ready on
-# the west edge and res_out_valid on the east edge, each due 400 to 450 ps into the cycle.
-# The partitions' row leaves room for repeaters only in the strips, so the stage is fixed
-# in the south strip halfway between those pins for global placement, and legalized with
-# the rest afterwards. Left free, the placer pulls it towards the reset's other loads.
-set stage {}
-foreach name {u_core_rst_sync.first_n$_DFF_P_ u_core_rst_sync.reset_n$_DFF_P_ core_reset_n$_DFF_P_
-              core_partition_n$_DFF_P_} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "place: no reset register $name" }
-  lappend stage $inst
-}
-# The synchronizer's first stage feeds only its second, and the other three feed the gate.
-set stage_nets [lmap inst [lrange $stage 1 end] {[$inst findITerm QN] getNet}]
-# Synthesis may put a buffer between a stage register and the gate. Scan inputs
-# on the same net do not count.
-set buffered {}
-foreach net $stage_nets {
-  set loads [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
-    $iterm getInst}]
-  set buffer [lsearch -inline -glob [lmap inst $loads {[$inst getMaster] getName}] BUF*]
-  if {[llength $loads] == 1 && $buffer ne ""} {
-    lappend buffered [[[lindex $loads 0] findITerm Y] getNet]
-  } else {
-    lappend buffered $net
-  }
-}
-set stage_nets $buffered
-set merge {}
-foreach net $stage_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || $inst in $stage || $inst in $merge} continue
-    set inputs [lmap pin [$inst getITerms] {if {![$pin isInputSignal]} continue; $pin getNet}]
-    if {[llength [lsort -unique $inputs]] == [llength $stage_nets]
-        && [llength [lmap net $inputs {if {$net ni $stage_nets} continue; set net}]] == [llength $inputs]} {
-      lappend merge $inst
-    }
-  }
-}
-if {[llength $merge] != 1} {
-  error "place: expected one gate fed by the three reset registers after the first, found [llength $merge]"
-}
-
-proc net_loads {net} {
-  return [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]
-}
-
-# Synthesis leaves inverters and buffers between the registers and the gate, and the
-# stage takes in those on the registers' own nets and the chain of single buffers after
-# the gate, so that each of its nets starts at the stage.
-foreach inst $stage {
-  foreach load [net_loads [[$inst findITerm QN] getNet]] {
-    set cell [$load getInst]
-    if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]] && $cell ni $merge} { lappend merge $cell }
-  }
-}
-set open_driver [lindex $merge 0]
-set loads [net_loads [[$open_driver findITerm Y] getNet]]
-while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-  set open_driver [[lindex $loads 0] getInst]
-  lappend merge $open_driver
-  set loads [net_loads [[$open_driver findITerm Y] getNet]]
-}
-set open_loads $loads
-
-# Synthesis buffers that serve loads on both edges are taken out, so that the branches
-# below split core_open by side.
-for {set round 0} {1} {incr round} {
-  set inner [lmap pin $open_loads {
-    if {![string match BUF* [[[$pin getInst] getMaster] getName]]} continue
-    string map {\\ {}} [[$pin getInst] getName]}]
-  if {[llength $inner] == 0} break
-  if {$round == 5} { error "place: core_open buffers left after five rounds: $inner" }
-  set cells [get_cells $inner]
-  if {[llength $cells] != [llength $inner]} { error "place: core_open buffers not found: $inner" }
-  remove_buffers $cells
-  set open_loads [net_loads [[$open_driver findITerm Y] getNet]]
-}
-
-proc pins_centre {pattern} {
-  set points {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} { lappend points [bterm_centre $bterm] }
-  }
-  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-  return [list $x $y]
-}
-set west [pins_centre {pix_in_ready*}]
-set east [pins_centre res_out_valid]
-set partition_bottom [[[$block findInst u_search0] getBBox] yMin]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set x [expr {round(([lindex $west 0] + [lindex $east 0]) / 2)}]
-set y [expr {round(($partition_bottom + [[$block getCoreArea] yMin]) / 2 / $row_height) * $row_height}]
-foreach inst [concat $stage $merge] {
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + [[$inst getMaster] getWidth] + round(0.5 * $micron)}]
-}
-puts [format "place: reset stage of %d cells (%s) fixed in the south strip at %.2f %.2f um" \
-  [llength [concat $stage $merge]] [join [lmap inst [concat $stage $merge] {$inst getName}]] \
-  [expr {[lindex [[lindex $stage 0] getLocation] 0] / double($micron)}] [expr {$y / double($micron)}]]
-
-# BRANCHES
-# core_open leaves the stage for both edges, and the reset for the four partitions' pins
-# just above the south strip. An estimated route straight over the partitions would get
-# its repeaters legalized far off their wire, so core_open's loads are split by side, each
-# side behind a buffer at its end of the south strip, and the partitions' reset pins get a
-# buffer of their own at the stage. These buffers are kept through repair.
-set die [$block getDieArea]
-set row_left [[[$block findInst u_search0] getBBox] xMin]
-set row_right [[[$block findInst u_search3] getBBox] xMax]
-# Cells are not placed yet, so a load's side is found from its fan-out: the first port it
-# reaches through logic, or the first register, which keeps its unit's name. Only the
-# distributor lies in the west.
-proc port_side {iterm} {
-  set block [ord::get_db_block]
-  set front [list [$iterm getInst]]
-  for {set depth 0} {$depth < 6} {incr depth} {
-    set next {}
-    foreach inst $front {
-      foreach pin [$inst getITerms] {
-        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
-        foreach bterm [[$pin getNet] getBTerms] {
-          lassign [bterm_centre $bterm] x
-          return [expr {$x < [[$block getDieArea] xMax] / 2 ? "west" : "east"}]
-        }
-        foreach load [[$pin getNet] getITerms] {
-          if {![$load isInputSignal]} continue
-          set cell [$load getInst]
-          if {[[$cell getMaster] isSequential]} {
-            return [expr {[string match u_dist.* [$cell getName]] ? "west" : "east"}]
-          }
-          lappend next $cell
-        }
-      }
-    }
-    set front $next
-  }
-  return east
-}
-set branches {}
-foreach side {west east} corner_x [list [expr {$row_left / 2}] [expr {($row_right + [$die xMax]) / 2}]] {
-  set pins {}
-  set pins_db {}
-  foreach pin $open_loads {
-    if {[port_side $pin] eq $side} {
-      lappend pins [timer_pin [$pin getInst] [[$pin getMTerm] getName]]
-      lappend pins_db $pin
-    }
-  }
-  if {[llength $pins] == 0} continue
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
-    -location "[expr {$corner_x / double($micron)}] [expr {$y / double($micron)}]" \
-    -buffer_name core_open_${side}_driver -net_name core_open_$side
-  lappend branches [clock_driver [lindex $pins_db 0]]
-  puts "place: core_open $side branch with [llength $pins] loads"
-}
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins u_search*/core_rst_n] \
-  -location "[expr {$x / double($micron)}] [expr {$y / double($micron)}]" \
-  -buffer_name partition_reset_driver -net_name partition_reset
-lappend branches [clock_driver [[$block findInst u_search0] findITerm core_rst_n]]
-foreach inst $branches {
-  $inst setPlacementStatus FIRM
-}
-
 # PIXEL VALID REGISTERS
 # Each partition's pix_valid register starts just below the partition's pin. The path
 # into the partition's staging gates leaves the top about 350 ps, so the wire across the
 # south strip belongs on the grant side of the register. The registers that sample
 # pix_ready stay free: placed under the partitions, they put the strip on the grant's
 # side (-110 ps at placement). Legalized with the rest afterwards.
+set partition_bottom [[[$block findInst u_search0] getBBox] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set y [expr {round(($partition_bottom + [[$block getCoreArea] yMin]) / 2 / $row_height) * $row_height}]
 set handshake {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -248,11 +77,8 @@ if {[llength $handshake] != 4} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6
-foreach inst [concat $stage $merge $branches $handshake] {
+foreach inst $handshake {
   $inst setPlacementStatus PLACED
-}
-foreach inst $branches {
-  $inst setDoNotTouch 1
 }
 
 # PORT BUFFERS AND REPAIR

@@ -16,6 +16,12 @@ hierarchy -top $::env(DESIGN_NAME)
 select -assert-none t:clock_mux {t:clock_gate$*} {t:clock_mux$*}
 select -assert-count 2 t:AO22x2_ASAP7_75t_L
 
+# RESET STAGES
+# The copies of the core reset stage share one input, and synthesis would merge them
+# back into a single register.
+select -assert-count 9 {reset_stage$*/t:$dff}
+setattr -set keep 1 {reset_stage$*/t:$dff}
+
 # PARTITIONS
 # The partition is a hardened macro, so its instances carry no parameters, which
 # OpenROAD's netlist reader does not accept.

@@ -371,9 +371,10 @@ module tcm_pixel_dist (
     assert property (@(posedge clk) disable iff (!reset_n || !checks_on) (pix_valid & ~pix_ready) == 4'd0);
 
     // BROADCAST REGISTER
+    // The register holds data only, so its gate leaves the reset out.
     clock_gate u_broadcast_gate (
         .clk         (clk),
-        .enable      (broadcast_load || !reset_n),
+        .enable      (broadcast_load),
         .test_enable (scan_en),
         .gated_clk   (broadcast_clk)
     );

@@ -43,13 +43,16 @@ module tcm_skid_buffer #(
 
     // ENTRIES
     // The head is always the first entry, so the partitions' side needs no read multiplexer.
-    // A push finds count 2 never, because ready is low then.
-    assign head_load   = pop || (push && (count == 2'd0));
-    assign second_load = push && (count == 2'd1) && !pop;
+    // The enables read only this buffer's own count and the pop, never the input port, so
+    // that the pixel ports' budget is spent on the count alone. An entry that is not
+    // valid takes whatever the port shows, which is harmless. The entries hold data and
+    // no state, so their gates leave the reset out.
+    assign head_load   = pop || (count == 2'd0);
+    assign second_load = (count == 2'd1) && !pop;
 
     clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (head_load || !reset_n),
+        .enable      (head_load),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
@@ -60,7 +63,7 @@ module tcm_skid_buffer #(
 
     clock_gate u_second_gate (
         .clk         (clk),
-        .enable      (second_load || !reset_n),
+        .enable      (second_load),
         .test_enable (scan_en),
         .gated_clk   (second_clk)
     );

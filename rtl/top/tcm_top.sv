@@ -48,8 +48,13 @@ module tcm_top (
     logic              ctrl_root;
     logic              core_first_n;
     logic              core_sync_n;
-    logic              core_reset_n;        // top pipeline stage
-    logic              core_partition_n;    // copy of the partitions' own stage
+    logic [3:0]        search_reset_n;
+    logic              dist_reset_n;
+    logic              dist_partition_n;    // copy of the partitions' own stage
+    logic              pred_reset_n;
+    logic              fmt_reset_n;
+    logic              fmt_partition_n;     // copy of the partitions' own stage
+    logic              pixel_open;
     logic              core_open;
     logic              ctrl_first_n;
     logic              ctrl_reset_n;
@@ -118,14 +123,50 @@ module tcm_top (
         .reset_n    (core_sync_n)
     );
 
-    always_ff @(posedge core_root) begin
-        core_reset_n     <= core_sync_n;
-        core_partition_n <= core_reset_n;
+    // Each unit has its own copy of the core reset stage, which keeps each reset net
+    // inside its unit. Synthesis keeps the copies apart.
+    for (genvar p = 0; p < 4; p++) begin : g_search_reset
+        reset_stage u_stage (
+            .clk        (core_root),
+            .reset_in_n (core_sync_n),
+            .reset_n    (search_reset_n[p])
+        );
     end
+
+    reset_stage u_dist_reset (
+        .clk        (core_root),
+        .reset_in_n (core_sync_n),
+        .reset_n    (dist_reset_n)
+    );
+
+    reset_stage u_dist_partition_reset (
+        .clk        (core_root),
+        .reset_in_n (dist_reset_n),
+        .reset_n    (dist_partition_n)
+    );
+
+    reset_stage u_pred_reset (
+        .clk        (core_root),
+        .reset_in_n (core_sync_n),
+        .reset_n    (pred_reset_n)
+    );
+
+    reset_stage u_fmt_reset (
+        .clk        (core_root),
+        .reset_in_n (core_sync_n),
+        .reset_n    (fmt_reset_n)
+    );
+
+    reset_stage u_fmt_partition_reset (
+        .clk        (core_root),
+        .reset_in_n (fmt_reset_n),
+        .reset_n    (fmt_partition_n)
+    );
 
     // The ports close from the synchronizer's second stage, never its first, whose
     // output may be metastable.
-    assign core_open = core_sync_n && core_reset_n && core_partition_n;
+    assign pixel_open = core_sync_n && dist_reset_n && dist_partition_n;
+    assign core_open  = core_sync_n && fmt_reset_n && fmt_partition_n;
 
     reset_sync u_ctrl_rst_sync (
         .clk        (ctrl_root),
@@ -139,7 +180,7 @@ module tcm_top (
     // PARTITIONS
     tcm_search u_search0 (
         .core_clk   (core_root),
-        .core_rst_n (core_reset_n),
+        .core_rst_n (search_reset_n[0]),
         .pix_valid  (pix_valid[0]),
         .pix_kind   (pix_kind),
         .pix_data   (pix_data),
@@ -162,7 +203,7 @@ module tcm_top (
 
     tcm_search u_search1 (
         .core_clk   (core_root),
-        .core_rst_n (core_reset_n),
+        .core_rst_n (search_reset_n[1]),
         .pix_valid  (pix_valid[1]),
         .pix_kind   (pix_kind),
         .pix_data   (pix_data),
@@ -185,7 +226,7 @@ module tcm_top (
 
     tcm_search u_search2 (
         .core_clk   (core_root),
-        .core_rst_n (core_reset_n),
+        .core_rst_n (search_reset_n[2]),
         .pix_valid  (pix_valid[2]),
         .pix_kind   (pix_kind),
         .pix_data   (pix_data),
@@ -208,7 +249,7 @@ module tcm_top (
 
     tcm_search u_search3 (
         .core_clk   (core_root),
-        .core_rst_n (core_reset_n),
+        .core_rst_n (search_reset_n[3]),
         .pix_valid  (pix_valid[3]),
         .pix_kind   (pix_kind),
         .pix_data   (pix_data),
@@ -235,8 +276,8 @@ module tcm_top (
     // CORE UNITS
     tcm_pixel_dist u_dist (
         .clk          (core_root),
-        .reset_n      (core_reset_n),
-        .port_open    (core_open),
+        .reset_n      (dist_reset_n),
+        .port_open    (pixel_open),
         .scan_en      (scan_en),
         .pix_in_valid (pix_in_valid),
         .pix_in_dest  (pix_in_dest),
@@ -266,7 +307,7 @@ module tcm_top (
 
     tcm_predictor u_pred (
         .clk            (core_root),
-        .reset_n        (core_reset_n),
+        .reset_n        (pred_reset_n),
         .scan_en        (scan_en),
         .pmv_ready      (pmv_ready),
         .pmv_valid      (pmv_valid),
@@ -293,7 +334,7 @@ module tcm_top (
 
     tcm_result_fmt u_fmt (
         .clk            (core_root),
-        .reset_n        (core_reset_n),
+        .reset_n        (fmt_reset_n),
         .port_open      (core_open),
         .scan_en        (scan_en),
         .res_valid      (res_valid),
