@@ -250,7 +250,8 @@ Top ``tcm_top`` (about 14,000 cells):
 - ``tcm_result_fmt``: a result register per partition beside its pins, and a
   round-robin formatter over those registers.
 - ``tcm_axi_regs``: AXI4-Lite register port on ``ctrl_clk``.
-- ``sram_256x64`` (two), ``clock_mux``, ``reset_sync``, ``clock_gate``.
+- ``sram_256x64`` (two), ``clock_mux``, ``reset_sync``, ``reset_stage``,
+  ``clock_gate``.
 
 Clocks and resets
 -----------------
@@ -282,13 +283,23 @@ more time. In the signed-off partition the registers' clock arrives at
 Each reset passes a two-stage synchronizer (``reset_sync``) that takes both
 edges to its clock, so no reset reaches logic or a port asynchronously. The
 core reset is then pipelined, one stage at the top and one in each
-partition. Every functional flop has a synchronous reset or none, because
-the kit's scan flops have no reset pin. The ready and valid outputs of each
-port are ANDed with every reset stage of their domain from the
-synchronizer's second stage on, and the top keeps a copy of the partition's
-stage for this, so a port opens only after the last stage releases. The
-synchronizer's first stage feeds nothing but the second. A clock gate's enable includes its domain's reset, so gated
-register groups are cleared too. The behaviour of each reset alone is in
+partition. The top's stage is a ``reset_stage`` register copied once for
+each partition, the distributor, the predictor and the formatter, so that
+every reset net stays inside its unit. All copies take the synchronizer's
+output and hold the same value from the first clock edge on. Every functional flop has a
+synchronous reset or none, because the kit's scan flops have no reset pin.
+The ready and valid outputs of each port are ANDed with every reset stage
+of their domain from the synchronizer's second stage on. Each port side
+(the pixel port in the west, the result and register ports in the east)
+keeps its own copies of the top's stage and of the partition's stage for
+this, so a port opens only after the last stage releases. The
+synchronizer's first stage feeds nothing but the second.
+
+A clock gate in front of registers that have a reset includes its domain's
+reset in its enable, so gated register groups are cleared too. The skid
+buffers' two entries and the broadcast register hold data only, and their
+gates leave the reset out. Their enables read only registers of the
+distributor, never an input port. The behaviour of each reset alone is in
 the interface note.
 
 Test
@@ -451,7 +462,7 @@ at about 275 ps.
    * - ``core_rst_n``
      - in
      - 250
-     - the top's reset stage feeding four partitions
+     - each partition's own copy of the top's reset stage
    * - ``scan_*``
      - in, out
      - 450

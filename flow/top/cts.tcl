@@ -137,7 +137,7 @@ foreach clock {core_clk ctrl_clk} {
     estimate_parasitics -placement
     set groups [clock_groups $clock]
     set means [dict map {root pins} $groups {mean_arrival $pins max}]
-    set target [tcl::mathop::max {*}[dict values $means]]
+    set target [lindex [lsort -real [dict values $means]] end]
     set added 0
     dict for {root mean} $means {
       set count [expr {int(round(($target - $mean) / $step))}]

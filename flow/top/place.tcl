@@ -52,15 +52,43 @@ if {$partition_lib ne ""} {
   set_clock_latency -max [expr {-$partition_delay}] [get_pins u_search*/core_clk]
 }
 
+# RESET SYNCHRONIZER
+# The synchronizer's second stage closes pix_in_ready on the west edge and res_out_valid
+# on the east edge, each due 400 to 450 ps into the cycle. The partitions' row leaves
+# room for repeaters only in the strips, so both stages are fixed in the south strip
+# halfway between those pins for global placement, and legalized with the rest
+# afterwards. Left free, the placer pulls them towards the reset stages' copies.
+set partition_bottom [[[$block findInst u_search0] getBBox] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set y [expr {round(($partition_bottom + [[$block getCoreArea] yMin]) / 2 / $row_height) * $row_height}]
+set west_x [[$block getDieArea] xMin]
+set east_x [[$block getDieArea] xMax]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[string match pix_in_ready* [$bterm getName]]} { set west_x [$box xMax] }
+    if {[$bterm getName] eq "res_out_valid"} { set east_x [$box xMin] }
+  }
+}
+set x [expr {($west_x + $east_x) / 2}]
+set synchronizer {}
+foreach name {u_core_rst_sync.first_n$_DFF_P_ u_core_rst_sync.reset_n$_DFF_P_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "place: no reset register $name" }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + round(0.5 * $micron)}]
+  lappend synchronizer $inst
+}
+puts [format "place: core reset synchronizer fixed in the south strip at %.2f %.2f um" \
+  [expr {[lindex [[lindex $synchronizer 0] getLocation] 0] / double($micron)}] [expr {$y / double($micron)}]]
+
 # PIXEL VALID REGISTERS
 # Each partition's pix_valid register starts just below the partition's pin. The path
 # into the partition's staging gates leaves the top about 350 ps, so the wire across the
 # south strip belongs on the grant side of the register. The registers that sample
 # pix_ready stay free: placed under the partitions, they put the strip on the grant's
 # side (-110 ps at placement). Legalized with the rest afterwards.
-set partition_bottom [[[$block findInst u_search0] getBBox] yMin]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set y [expr {round(($partition_bottom + [[$block getCoreArea] yMin]) / 2 / $row_height) * $row_height}]
 set handshake {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -77,7 +105,7 @@ if {[llength $handshake] != 4} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6
-foreach inst $handshake {
+foreach inst [concat $synchronizer $handshake] {
   $inst setPlacementStatus PLACED
 }
 
