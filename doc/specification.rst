@@ -285,21 +285,25 @@ edges to its clock, so no reset reaches logic or a port asynchronously. The
 core reset is then pipelined, one stage at the top and one in each
 partition. The top's stage is a ``reset_stage`` register copied once for
 each partition, the distributor, the predictor and the formatter, so that
-every reset net stays inside its unit. All copies take the synchronizer's
-output and hold the same value from the first clock edge on. Every functional flop has a
+every reset net stays inside its unit. These copies take the synchronizer's
+output and agree from the first clock edge on. Every functional flop has a
 synchronous reset or none, because the kit's scan flops have no reset pin.
-The ready and valid outputs of each port are ANDed with every reset stage
-of their domain from the synchronizer's second stage on. Each port side
-(the pixel port in the west, the result and register ports in the east)
-keeps its own copies of the top's stage and of the partition's stage for
-this, so a port opens only after the last stage releases. The
-synchronizer's first stage feeds nothing but the second.
+
+The ready and valid outputs of each port are ANDed with the synchronizer's
+second stage and with copies of the later stages. Each port side (the pixel
+port in the west, the result and register ports in the east) has its own
+copy of the top's stage and its own copy of the partition's stage, which
+feed nothing but that port's gate, so the gate can sit beside the pins. The
+port-side copy of the partition's stage agrees with the partitions' own
+stages from the second clock edge on, so a port opens only after the last
+stage releases. The synchronizer's first stage feeds nothing but the
+second.
 
 A clock gate in front of registers that have a reset includes its domain's
 reset in its enable, so gated register groups are cleared too. The skid
 buffers' two entries and the broadcast register hold data only, and their
-gates leave the reset out. Their enables read only registers of the
-distributor, never an input port. The behaviour of each reset alone is in
+gates leave the reset out. Their enables read only registers, never an
+input port. The behaviour of each reset alone is in
 the interface note.
 
 Test

@@ -83,6 +83,57 @@ foreach name {u_core_rst_sync.first_n$_DFF_P_ u_core_rst_sync.reset_n$_DFF_P_} {
 puts [format "place: core reset synchronizer fixed in the south strip at %.2f %.2f um" \
   [expr {[lindex [[lindex $synchronizer 0] getLocation] 0] / double($micron)}] [expr {$y / double($micron)}]]
 
+# PORT CLOSE GATES
+# The gates between the synchronizer and pix_in_ready or res_out_valid go beside those
+# pins for global placement, so that the one long wire runs from the synchronizer to
+# them. Left free, they were placed 200 um from both ends (-253 ps at placement).
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [$pin getInst] }
+  }
+  return ""
+}
+
+proc close_cells {inst sync depth} {
+  upvar found found
+  if {$inst eq $sync} { return 1 }
+  if {$depth == 0 || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { return 0 }
+  set reached 0
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+    set driver [driver_of [$pin getNet]]
+    if {$driver ne "" && [close_cells $driver $sync [expr {$depth - 1}]]} { set reached 1 }
+  }
+  if {$reached} { dict set found $inst 1 }
+  return $reached
+}
+
+set sync_second [lindex $synchronizer 1]
+set close_points [dict create]
+foreach bterm [$block getBTerms] {
+  if {![string match pix_in_ready* [$bterm getName]] && [$bterm getName] ne "res_out_valid"} continue
+  set found [dict create]
+  set driver [driver_of [$bterm getNet]]
+  if {$driver eq "" || ![close_cells $driver $sync_second 6]} {
+    error "place: no path from the synchronizer to [$bterm getName]"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [[$block getCoreArea] xMin] + 2 * $micron), [[$block getCoreArea] xMax] - 4 * $micron)}]
+  set pin_y [expr {round(([$box yMin] + [$box yMax]) / 2 / double($row_height)) * $row_height}]
+  foreach inst [dict keys $found] {
+    dict lappend close_points $inst [list $pin_x $pin_y]
+  }
+}
+set close_gates {}
+dict for {inst points} $close_points {
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / double($row_height)) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend close_gates $inst
+}
+puts "place: [llength $close_gates] port close gates fixed beside their pins: [join [lmap inst $close_gates {$inst getName}]]"
+
 # PIXEL VALID REGISTERS
 # Each partition's pix_valid register starts just below the partition's pin. The path
 # into the partition's staging gates leaves the top about 350 ps, so the wire across the
@@ -105,7 +156,7 @@ if {[llength $handshake] != 4} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6
-foreach inst [concat $synchronizer $handshake] {
+foreach inst [concat $synchronizer $close_gates $handshake] {
   $inst setPlacementStatus PLACED
 }
 

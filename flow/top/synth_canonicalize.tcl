@@ -19,7 +19,7 @@ select -assert-count 2 t:AO22x2_ASAP7_75t_L
 # RESET STAGES
 # The copies of the core reset stage share one input, and synthesis would merge them
 # back into a single register.
-select -assert-count 9 {reset_stage$*/t:$dff}
+select -assert-count 11 {reset_stage$*/t:$dff}
 setattr -set keep 1 {reset_stage$*/t:$dff}
 
 # PARTITIONS

@@ -50,10 +50,12 @@ module tcm_top (
     logic              core_sync_n;
     logic [3:0]        search_reset_n;
     logic              dist_reset_n;
-    logic              dist_partition_n;    // copy of the partitions' own stage
     logic              pred_reset_n;
     logic              fmt_reset_n;
-    logic              fmt_partition_n;     // copy of the partitions' own stage
+    logic              pixel_stage_n;       // port copies of the top's stage
+    logic              result_stage_n;
+    logic              pixel_partition_n;   // port copies of the partitions' own stage
+    logic              result_partition_n;
     logic              pixel_open;
     logic              core_open;
     logic              ctrl_first_n;
@@ -139,12 +141,6 @@ module tcm_top (
         .reset_n    (dist_reset_n)
     );
 
-    reset_stage u_dist_partition_reset (
-        .clk        (core_root),
-        .reset_in_n (dist_reset_n),
-        .reset_n    (dist_partition_n)
-    );
-
     reset_stage u_pred_reset (
         .clk        (core_root),
         .reset_in_n (core_sync_n),
@@ -157,16 +153,36 @@ module tcm_top (
         .reset_n    (fmt_reset_n)
     );
 
-    reset_stage u_fmt_partition_reset (
+    // The ports close from copies of their own, which feed nothing else, so that the
+    // gates can sit beside the pins.
+    reset_stage u_pixel_reset (
         .clk        (core_root),
-        .reset_in_n (fmt_reset_n),
-        .reset_n    (fmt_partition_n)
+        .reset_in_n (core_sync_n),
+        .reset_n    (pixel_stage_n)
+    );
+
+    reset_stage u_pixel_partition_reset (
+        .clk        (core_root),
+        .reset_in_n (pixel_stage_n),
+        .reset_n    (pixel_partition_n)
+    );
+
+    reset_stage u_result_reset (
+        .clk        (core_root),
+        .reset_in_n (core_sync_n),
+        .reset_n    (result_stage_n)
+    );
+
+    reset_stage u_result_partition_reset (
+        .clk        (core_root),
+        .reset_in_n (result_stage_n),
+        .reset_n    (result_partition_n)
     );
 
     // The ports close from the synchronizer's second stage, never its first, whose
     // output may be metastable.
-    assign pixel_open = core_sync_n && dist_reset_n && dist_partition_n;
-    assign core_open  = core_sync_n && fmt_reset_n && fmt_partition_n;
+    assign pixel_open = core_sync_n && pixel_stage_n && pixel_partition_n;
+    assign core_open  = core_sync_n && result_stage_n && result_partition_n;
 
     reset_sync u_ctrl_rst_sync (
         .clk        (ctrl_root),
