@@ -7,7 +7,10 @@ shown with a failing case, and the plan was changed before the RTL was
 written. A second reading of the plan later found five more cases (S1 to S5),
 the first sign-off runs found one more (S6), and the first routed top two
 timing faults of the plan's handshakes (S7, S8). The review of that change
-found S9.
+found S9. The second routed top showed that the single reset stage and the
+skid buffers' gate enables could not meet timing (S10). The change that
+followed was reviewed by simulation against the previous RTL and found no
+fault.
 The last column names the test or run that must show each fix. Where that
 test has not been run yet, the status column says so.
 
@@ -221,3 +224,23 @@ test has not been run yet, the status column says so.
        blocks tall, five seeds each, timed from the results at the port
        (run outside CI with a width option in the case generator, not
        committed).
+   * - S10
+     - serious
+     - Found on the second routed top (run 020). The top's single reset stage
+       fed about 1,500 loads across the die, among them the enables of the
+       skid buffers' and the broadcast register's clock gates, and the pixel
+       input port fed the skid gates' enables as well. The gates are clocked
+       ahead of their registers and need 113 ps of setup, so setup missed by
+       503 ps at SS on 794 endpoints, and ``pix_in_ready`` missed its output
+       budget by 174 ps.
+     - The top's stage is copied once per partition and per unit, and each
+       port side has copies of its own that feed only its gate. The skid
+       entries and the broadcast register hold data only: their gates leave
+       the reset out, and the entries' enables read only the buffer's count
+       and pop. An empty entry now loads whatever the port shows.
+     - Bench and coverage pass on the new RTL, and a four-state comparison
+       with the previous RTL over six seeds (random reset times, unknown
+       pixel data while ``pix_in_valid`` is low) gave equal port traces cycle
+       for cycle (run outside CI on the change before the port-side copies
+       were split off, not committed); reset-sim; sign-off timing of the
+       next routed top.
