@@ -200,10 +200,26 @@ foreach inst $partitions {
     -location "[expr {$x / double($micron)}] [expr {[[$inst getBBox] yMin] / double($micron) - 2.0}]" \
     -buffer_name clkbuf_[$inst getName]_pin -net_name [$inst getName]_clk
   lassign [[$nearest findITerm Y] getAvgXY] found mux_x mux_y
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin [clock_driver $sink] A] \
+  # Repeaters every 60 um or less between the pin's buffer and the tap's, so that the
+  # wire's delay does not depend on its layer, and repair later finds nothing to buffer.
+  # In run 021 repair buffered these wires after the tree and moved the partitions' clocks
+  # by up to 200 ps.
+  set pin_y [expr {[[$inst getBBox] yMin] - 2.0 * $micron}]
+  set span [expr {(abs($mux_x - $x) + abs($mux_y + 2.0 * $micron - $pin_y)) / double($micron)}]
+  set repeaters [expr {int(ceil($span / 60.0)) - 1}]
+  set driven [clock_driver $sink]
+  for {set i 1} {$i <= $repeaters} {incr i} {
+    set fraction [expr {double($i) / ($repeaters + 1)}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $driven A] \
+      -location "[expr {($x + ($mux_x - $x) * $fraction) / double($micron)}] [expr {($pin_y + ($mux_y - $pin_y) * $fraction) / double($micron)}]" \
+      -buffer_name clkbuf_[$inst getName]_repeater -net_name [$inst getName]_clk_repeated
+    set driven [clock_driver [$driven findITerm A]]
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $driven A] \
     -location "[expr {$mux_x / double($micron)}] [expr {$mux_y / double($micron) + 2.0}]" \
     -buffer_name clkbuf_[$inst getName]_tap -net_name [$inst getName]_clk_trunk
-  lappend partition_taps [clock_driver [[clock_driver $sink] findITerm A]]
+  lappend partition_taps [clock_driver [$driven findITerm A]]
+  puts [format "cts: %s clock from %s over %.0f um with %d repeaters" [$inst getName] [$nearest getName] $span $repeaters]
 }
 estimate_parasitics -placement
 set core_registers [register_clock_pins core_clk]
@@ -355,10 +371,14 @@ proc tree_taps {} {
 # 0.006 ps/um2 at SS times the change in the square of the wire's length from the tap to
 # the pin's buffer.
 proc retap {sink taps target side} {
-  set pin_buffer [clock_driver $sink]
-  set tap_buffer [clock_driver [$pin_buffer findITerm A]]
+  set first [clock_driver $sink]
+  set tap_buffer [clock_driver [$first findITerm A]]
+  while {[string match *_repeater* [$tap_buffer getName]]} {
+    set first $tap_buffer
+    set tap_buffer [clock_driver [$first findITerm A]]
+  }
   set input [$tap_buffer findITerm A]
-  lassign [[$pin_buffer findITerm A] getAvgXY] found x y
+  lassign [[$first findITerm A] getAvgXY] found x y
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set index [expr {$side eq "max" ? 1 : 2}]
   set factor [expr {$side eq "max" ? 0.006 : 0.003}]
@@ -440,12 +460,46 @@ foreach inst $macros {
   set registers [dict get $neighbours [$inst getName]]
   set sink [$inst findITerm [dict get $macro_pins [$inst getName]]]
   set clock [timer_pin $inst [dict get $macro_pins [$inst getName]]]
-  set tap_buffer [clock_driver [[clock_driver $sink] findITerm A]]
+  # The feed from the tap to the pin is kept out of repair.
+  set driver [clock_driver $sink]
+  [$sink getNet] setDoNotTouch 1
+  while {[string match clkbuf_u_* [$driver getName]]} {
+    [[$driver findITerm Y] getNet] setDoNotTouch 1
+    set tap_buffer $driver
+    set driver [clock_driver [$driver findITerm A]]
+  }
   puts [format "cts: %s pin clocked %.1f ps ahead of its %d registers at SS and %.1f ps at FF, from %s" [$inst getName] \
     [expr {[mean_arrival $registers max] - [get_property $clock arrival_max_rise]}] [llength $registers] \
     [expr {[mean_arrival $registers min] - [get_property $clock arrival_min_rise]}] \
     [[[$tap_buffer findITerm A] getNet] getName]]
 }
+
+# SYNCHRONIZER CLOCK
+# The synchronizer's second stage closes pix_in_ready and res_out_valid through about
+# 200 um of wire to each edge, within budgets counted from the registers' mean clock
+# arrival. At the end of a long branch it was clocked 250 ps after that mean (run 021 at
+# global route, -620 ps). Its clock pin is hung directly on the tree net within 60 um
+# whose arrival at SS comes nearest to 40 ps ahead of the mean.
+estimate_parasitics -placement
+set sync_inst [$block findInst {u_core_rst_sync.reset_n$_DFF_P_}]
+if {$sync_inst eq "NULL"} { error "cts: no synchronizer second stage" }
+set sync_clock [$sync_inst findITerm CLK]
+lassign [$sync_clock getAvgXY] found sync_x sync_y
+set sync_target [expr {[mean_arrival [register_clock_pins core_clk] max] - 40.0}]
+set best {}
+foreach tap [tree_taps] {
+  lassign $tap net late early tap_x tap_y
+  if {(abs($tap_x - $sync_x) + abs($tap_y - $sync_y)) / double($micron) > 60.0} continue
+  set miss [expr {abs($late - $sync_target)}]
+  if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net $late] }
+}
+if {$best eq ""} { error "cts: no tree net within 60 um of the synchronizer" }
+$sync_clock disconnect
+$sync_clock connect [lindex $best 1]
+estimate_parasitics -placement
+puts [format "cts: synchronizer clocked at %.1f ps at SS from %s, target %.1f ps" \
+  [get_property [timer_pin $sync_inst CLK] arrival_max_rise] [[lindex $best 1] getName] $sync_target]
+
 detailed_placement
 write_db build/tcm_top/4_1_tree.odb
 
