@@ -237,7 +237,10 @@ test has not been run yet, the status column says so.
        port side has copies of its own that feed only its gate. The skid
        entries and the broadcast register hold data only: their gates leave
        the reset out, and the entries' enables read only the buffer's count
-       and pop. An empty entry now loads whatever the port shows.
+       and pop. An empty entry now loads whatever the port shows. The
+       register port's configuration, which reached those enables through
+       the frame-start check (-570 ps at the tree of run 022), now passes one
+       ``core_clk`` register before the distributor reads it.
      - Bench and coverage pass on the new RTL, and a four-state comparison
        with the previous RTL over six seeds (random reset times, unknown
        pixel data while ``pix_in_valid`` is low) gave equal port traces cycle

@@ -166,7 +166,7 @@ report_register_latency
 # CORE_CLK DELAY
 # Each partition's pin must be clocked the partition's insertion delay ahead of the top's
 # registers, which is more than the tree leaves between the root muxes and the registers.
-# So each partition is hung on the output of the nearest copy of the mux, through a BUFx12
+# So each partition is hung on the output of the earliest copy of the mux, through a BUFx12
 # beside the mux and another beside its pin, and buffers then go one at a time after every
 # copy, ahead of all its other loads, until the top's registers are clocked that much after
 # the partitions' pins at SS.
@@ -191,15 +191,17 @@ set partition_taps {}
 foreach inst $partitions {
   set sink [$inst findITerm core_clk]
   lassign [$sink getAvgXY] found x y
-  set nearest [lindex [lsort -real -index 0 [lmap mux $core_muxes {
-    lassign [[$mux findITerm Y] getAvgXY] found mux_x mux_y
-    list [expr {abs($mux_x - $x) + abs($mux_y - $y)}] $mux}]] 0 1]
-  $sink connect [[$nearest findITerm Y] getNet]
+  # The partition takes the earliest copy of the mux, since its pin must be clocked
+  # ahead of the top's registers. The nearest copy clocked u_search0 only 218 ps ahead
+  # in run 022, against 399.
+  set root_mux [lindex [lsort -real -index 0 [lmap mux $core_muxes {
+    list [get_property [timer_pin $mux Y] arrival_max_rise] $mux}]] 0 1]
+  $sink connect [[$root_mux findITerm Y] getNet]
   estimate_parasitics -placement
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $inst core_clk] \
     -location "[expr {$x / double($micron)}] [expr {[[$inst getBBox] yMin] / double($micron) - 2.0}]" \
     -buffer_name clkbuf_[$inst getName]_pin -net_name [$inst getName]_clk
-  lassign [[$nearest findITerm Y] getAvgXY] found mux_x mux_y
+  lassign [[$root_mux findITerm Y] getAvgXY] found mux_x mux_y
   # Repeaters every 60 um or less between the pin's buffer and the tap's, so that the
   # wire's delay does not depend on its layer, and repair later finds nothing to buffer.
   # In run 021 repair buffered these wires after the tree and moved the partitions' clocks
@@ -219,7 +221,7 @@ foreach inst $partitions {
     -location "[expr {$mux_x / double($micron)}] [expr {$mux_y / double($micron) + 2.0}]" \
     -buffer_name clkbuf_[$inst getName]_tap -net_name [$inst getName]_clk_trunk
   lappend partition_taps [clock_driver [$driven findITerm A]]
-  puts [format "cts: %s clock from %s over %.0f um with %d repeaters" [$inst getName] [$nearest getName] $span $repeaters]
+  puts [format "cts: %s clock from %s over %.0f um with %d repeaters" [$inst getName] [$root_mux getName] $span $repeaters]
 }
 estimate_parasitics -placement
 set core_registers [register_clock_pins core_clk]

@@ -54,6 +54,10 @@ module tcm_pixel_dist (
     logic                  noted_valid;
     logic [3:0]            noted_frame;
 
+    logic                  config_enable;
+    logic [7:0]            config_width;
+    logic [7:0]            config_height;
+
     logic [1:0]            copy_valid;
     logic [1:0][3:0]       copy_tag;
     logic [1:0]            copy_live;    // enabled with a nonzero size
@@ -110,9 +114,19 @@ module tcm_pixel_dist (
 
     assign pix_in_ready = skid_ready & {4{port_open}};
 
+    // CONFIGURATION STAGE
+    // The register port's values pass one core_clk register before they are used, so
+    // that no path runs from the ctrl_clk registers in the east strip into the skid
+    // buffers' gate enables in the west.
+    always_ff @(posedge clk) begin
+        config_enable <= ctrl_enable;
+        config_width  <= frame_width;
+        config_height <= frame_height;
+    end
+
     // FRAME START CHECK
     // One frame start is checked per cycle, lowest partition first.
-    assign new_live = ctrl_enable && (frame_width != 8'd0) && (frame_height != 8'd0);
+    assign new_live = config_enable && (config_width != 8'd0) && (config_height != 8'd0);
 
     for (genvar d = 0; d < 4; d++) begin : g_check
         logic copy_bit;
@@ -249,8 +263,8 @@ module tcm_pixel_dist (
         always_ff @(posedge copy_clk) begin
             tag    <= pick_frame;
             live   <= new_live;
-            width  <= frame_width;
-            height <= frame_height;
+            width  <= config_width;
+            height <= config_height;
         end
 
         assign copy_valid[b]  = valid;
