@@ -99,9 +99,16 @@ own-checks:
 	$(MAKE) flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
 	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
+# The top needs only the partition's views, so it is built while the partition's
+# sign-off runs, with its output in build/top-final.log.
 signoff:
 	failed=""; \
-	for step in signoff-search signoff-top own-checks handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	mkdir -p build; \
+	$(MAKE) search-final || failed="$$failed search-final"; \
+	$(MAKE) top-final > build/top-final.log 2>&1 & top=$$!; \
+	$(MAKE) signoff-search || failed="$$failed signoff-search"; \
+	wait $$top || { tail -40 build/top-final.log; failed="$$failed top-final"; }; \
+	for step in signoff-top own-checks handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	test -z "$$failed" || { echo "signoff steps failed:$$failed"; exit 1; }
 
 # HAND-OFF VIEWS
