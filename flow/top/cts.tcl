@@ -188,14 +188,21 @@ proc add_delay {driver label} {
 set core_muxes [mux_copies u_core_clk_mux]
 set partitions [lmap inst $macros {if {[[$inst getMaster] getName] ne "tcm_search"} continue; set inst}]
 set partition_taps {}
+set partition_roots [dict create]
 foreach inst $partitions {
   set sink [$inst findITerm core_clk]
   lassign [$sink getAvgXY] found x y
-  # The partition takes the earliest copy of the mux, since its pin must be clocked
-  # ahead of the top's registers. The nearest copy clocked u_search0 only 218 ps ahead
-  # in run 022, against 399.
-  set root_mux [lindex [lsort -real -index 0 [lmap mux $core_muxes {
-    list [get_property [timer_pin $mux Y] arrival_max_rise] $mux}]] 0 1]
+  # The partitions' clock pins are on their south edges, so each takes the nearest copy
+  # of the mux in the south strip, and its feed runs along the strip. A copy in the north
+  # strip left 230 um of the feed unrepeated over the channels (run 023).
+  set south [lmap mux $core_muxes {
+    if {[lindex [[$mux findITerm Y] getAvgXY] 2] >= [[$inst getBBox] yMin]} continue
+    set mux}]
+  if {[llength $south] == 0} { set south $core_muxes }
+  set root_mux [lindex [lsort -real -index 0 [lmap mux $south {
+    lassign [[$mux findITerm Y] getAvgXY] found mux_x mux_y
+    list [expr {abs($mux_x - $x) + abs($mux_y - $y)}] $mux}]] 0 1]
+  dict set partition_roots [$inst getName] $root_mux
   $sink connect [[$root_mux findITerm Y] getNet]
   estimate_parasitics -placement
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $inst core_clk] \
@@ -372,6 +379,24 @@ proc tree_taps {} {
 # The chain's delay is taken as measured, plus a wire term of 0.003 ps/um2 at FF and
 # 0.006 ps/um2 at SS times the change in the square of the wire's length from the tap to
 # the pin's buffer.
+# A mux copy's output net and the nets of the delay chain that follows it.
+proc trunk_nets {mux} {
+  set nets [list [[$mux findITerm Y] getNet]]
+  set front [lindex $nets 0]
+  while {$front ne ""} {
+    set next ""
+    foreach load [$front getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match core_clk_delay_buffer* [$inst getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next ne ""} { lappend nets $next }
+    set front $next
+  }
+  return $nets
+}
+
 proc retap {sink taps target side} {
   set first [clock_driver $sink]
   set tap_buffer [clock_driver [$first findITerm A]]
@@ -398,11 +423,14 @@ proc retap {sink taps target side} {
   # tap chosen for a better estimate clocked u_mfrow1 456 ps early. A partition takes a
   # tap on the trunk only, a root mux or its delay chain: a leaf tap near its pin was
   # misjudged by 330 ps and cost 3,900 hold buffers.
+  # A partition keeps to the trunk of its own mux copy, so that its feed stays in the
+  # south strip.
+  global partition_roots
+  set trunk {}
+  if {$side eq "max"} { set trunk [trunk_nets [dict get $partition_roots [[$sink getInst] getName]]] }
   set near [lmap tap $taps {
-    set driver [[[lindex $tap 0] getFirstOutput] getInst]
     if {$side eq "min" && sqrt([dict get $squares [lindex $tap 0]]) > 100.0} continue
-    if {$side eq "max" && ![string match *u_core_clk_mux [$driver getName]]
-        && ![string match core_clk_delay_buffer* [$driver getName]]} continue
+    if {$side eq "max" && [lindex $tap 0] ni $trunk} continue
     set tap}]
   if {[llength $near] == 0} { set near $taps }
   set best {}
