@@ -54,7 +54,7 @@ module tcm_pixel_dist (
     logic                  noted_valid;
     logic [3:0]            noted_frame;
 
-    logic                  config_enable;
+    logic                  config_live;      // enabled with a nonzero size
     logic [7:0]            config_width;
     logic [7:0]            config_height;
 
@@ -119,14 +119,14 @@ module tcm_pixel_dist (
     // that no path runs from the ctrl_clk registers in the east strip into the skid
     // buffers' gate enables in the west.
     always_ff @(posedge clk) begin
-        config_enable <= ctrl_enable;
+        config_live   <= ctrl_enable && (frame_width != 8'd0) && (frame_height != 8'd0);
         config_width  <= frame_width;
         config_height <= frame_height;
     end
 
     // FRAME START CHECK
     // One frame start is checked per cycle, lowest partition first.
-    assign new_live = config_enable && (config_width != 8'd0) && (config_height != 8'd0);
+    assign new_live = config_live;
 
     for (genvar d = 0; d < 4; d++) begin : g_check
         logic copy_bit;

@@ -45,10 +45,11 @@ module tcm_skid_buffer #(
     // The head is always the first entry, so the partitions' side needs no read multiplexer.
     // The enables read only this buffer's own count and the pop, never the input port, so
     // that the pixel ports' budget is spent on the count alone. An entry that is not
-    // valid takes whatever the port shows, which is harmless. The entries hold data and
-    // no state, so their gates leave the reset out.
+    // valid takes whatever the port shows, which is harmless, so the second entry loads
+    // whenever the count is 1. The entries hold data and no state, so their gates leave
+    // the reset out.
     assign head_load   = pop || (count == 2'd0);
-    assign second_load = (count == 2'd1) && !pop;
+    assign second_load = (count == 2'd1);
 
     clock_gate u_head_gate (
         .clk         (clk),
