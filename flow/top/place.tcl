@@ -83,6 +83,17 @@ foreach name {u_core_rst_sync.first_n$_DFF_P_ u_core_rst_sync.reset_n$_DFF_P_} {
 puts [format "place: core reset synchronizer fixed in the south strip at %.2f %.2f um" \
   [expr {[lindex [[lindex $synchronizer 0] getLocation] 0] / double($micron)}] [expr {$y / double($micron)}]]
 
+# ROOT MUX
+# The partitions' clock pins are on their south edges and core_clk enters at the middle
+# of the south edge, so the core_clk root mux is fixed in the south strip beside that
+# port for global placement. Left free, it went to the north strip in run 024, and the
+# feeds from it to the partitions' pins crossed the channels.
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_mux [$block findInst u_core_clk_mux]
+if {$root_mux eq "NULL"} { error "place: no core_clk root mux" }
+$root_mux setLocation [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}] [expr {$y + $row_height}]
+$root_mux setPlacementStatus FIRM
+
 # PORT CLOSE GATES
 # The gates between the synchronizer and pix_in_ready or res_out_valid go beside those
 # pins for global placement, so that the one long wire runs from the synchronizer to
@@ -156,7 +167,7 @@ if {[llength $handshake] != 4} {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6
-foreach inst [concat $synchronizer $close_gates $handshake] {
+foreach inst [concat $synchronizer $root_mux $close_gates $handshake] {
   $inst setPlacementStatus PLACED
 }
 
