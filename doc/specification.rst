@@ -280,6 +280,18 @@ gives the SRAM inputs hold margin (the macros need 50 ps) and the read path
 more time. In the signed-off partition the registers' clock arrives at
 374 ps at SS and 227 ps at FF on average, with 72 ps of skew at SS.
 
+The top's tree is built the same way, but without the tree builder's own
+delay buffers, whose estimate left ungated registers up to 300 ps after
+gated ones. The top's registers are grouped by the clock gate that they sit
+behind, or for ungated registers by the tree buffer next to a root mux, and
+each group is delayed until its mean arrival at SS matches the latest
+group's. Each partition's pin is fed from the root mux in the south strip,
+along the strip with a repeater every 60 um, and is clocked the partition's
+own insertion delay (399 ps at SS) ahead of the top's registers, so that
+registers on both sides of the boundary are clocked together. The row
+buffers are clocked about 40 ps ahead of their registers at FF, and the
+reset synchronizer's second stage about 40 ps ahead of the registers' mean.
+
 Each reset passes a two-stage synchronizer (``reset_sync``) that takes both
 edges to its clock, so no reset reaches logic or a port asynchronously. The
 core reset is then pipelined, one stage at the top and one in each
