@@ -25,3 +25,15 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 020,2026-12-23,eaa10cf,tcm_top,clock tree,-442.47,-90470.74,-0.71,,,,,007_top_handshakes.rst
 020,2026-12-23,eaa10cf,tcm_top,global route,-431.17,-109092.24,-0.22,0,,,,007_top_handshakes.rst
 020,2026-12-23,eaa10cf,tcm_top,routed (sign-off),-502.86,-126600,-38.08,0,0,2848,18253,007_top_handshakes.rst
+021,2026-12-23,1137b80,tcm_top,placement,-253.47,-1523.70,40.63,,,,,008_top_reset_and_tree.rst
+021,2026-12-23,1137b80,tcm_top,clock tree,-429.54,-18029.09,-17.71,,,,,008_top_reset_and_tree.rst
+021,2026-12-23,1137b80,tcm_top,global route,-620.25,-38933.31,-12.19,,,,,008_top_reset_and_tree.rst
+022,2026-12-23,44d7596,tcm_top,placement,-4.38,-8.56,39.13,,,,,008_top_reset_and_tree.rst
+023,2026-12-23,df1f6e6,tcm_top,placement,-90.58,-385.56,40.52,,,,,008_top_reset_and_tree.rst
+023,2026-12-23,df1f6e6,tcm_top,clock tree,-190.53,-2662.79,2.13,,,,,008_top_reset_and_tree.rst
+023,2026-12-23,df1f6e6,tcm_top,global route,-174.29,-3187.21,-0.12,0,,,,008_top_reset_and_tree.rst
+024,2026-12-23,cfa79ea,tcm_top,placement,-107.25,-539.97,38.88,,,,,008_top_reset_and_tree.rst
+024,2026-12-23,cfa79ea,tcm_top,clock tree,-84.64,-5655.86,-3.20,,,,,008_top_reset_and_tree.rst
+025,2026-12-23,bef81c2,tcm_top,placement,-98.84,-449.28,39.99,,,,,008_top_reset_and_tree.rst
+025,2026-12-23,bef81c2,tcm_top,clock tree,-156.72,-1977.49,4.84,,,,,008_top_reset_and_tree.rst
+025,2026-12-23,bef81c2,tcm_top,global route,-200.92,-2199.27,0.14,0,,,,008_top_reset_and_tree.rst
