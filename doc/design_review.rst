@@ -245,5 +245,7 @@ test has not been run yet, the status column says so.
        with the previous RTL over six seeds (random reset times, unknown
        pixel data while ``pix_in_valid`` is low) gave equal port traces cycle
        for cycle (run outside CI on the change before the port-side copies
-       were split off, not committed); reset-sim; sign-off timing of the
-       next routed top.
+       were split off, not committed); reset-sim; sign-off timing of run
+       025, in which no reset path and no skid-buffer gate enable misses
+       (two of the predictor's gate enables miss by 27 ps, from partition
+       outputs).
