@@ -124,6 +124,13 @@ survivors of doc/verification.rst. ``gatesim``, ``equiv``, ``rtl``,
     slew/func/SS 60 pins over; worst u_dist.pix_valid[1]$_SDFF_PN0_/SE 0.9074 ns (at most 0.32)
     ir/VDD 1.18 %, ir/VSS 1.34 % (at most 1.7; the SRAMs' power is from typical views, so estimates)
 
+``levels`` failed in that run: the partition's report (run 012) predated
+the top RTL that the partition's bench reads. ``signoff run`` on the
+partition's run-012 database with the head's RTL gave SIGNOFF PASS again
+(28 checks, setup +10.1 ps, hold +0.17 ps), and ``--only levels`` on the top
+then passed. ``make ir-sum`` on the two reports: VDD 1.65%, VSS 1.87%
+(limit 2.5%, estimates).
+
 In shift mode the partitions' scan clock comes through ``u_core_clk_mux``
 at 246 ps, and the predictor's registers take theirs through
 ``clone_2_u_core_clk_mux`` at 623 ps, so partition outputs into the

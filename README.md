@@ -42,7 +42,7 @@ are 82.08 x 224.64 um (18,438 um2) for the partition and 401.76 x 267.84 um
 | bench runs on RTL, both levels | all pass | top 17 of 17, partition pass | run 025 sign-off (top) |
 | line and branch coverage | 90% | top 99.9% and 98.6%, partition 99.8% and 99.4% | run 025 sign-off (top), commit 87fc8c0 (partition) |
 | mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, partition pass; survivors in doc/verification.rst | commit cfa79ea |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 012, commit 24f9974 (database from 3ef99fe) |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | database of run 012 (3ef99fe), checked again with the head's RTL and bench |
 | partition setup and hold, SS and FF, OCV 5% | met | setup +10.1 ps (SS), hold +0.17 ps (FF) | run 012 |
 | partition DRC, routing, LVS | clean | DRC deck on 42 of 207 windows: no marker outside the 14 rules a stock block breaks; 0 router violations; LVS as signoff traces it (no ASAP7 deck) | run 012 |
 | partition static IR drop | 0.8% (its share) | VDD 0.47%, VSS 0.54% (estimate: SRAM power from typical views) | run 012 |
@@ -54,13 +54,13 @@ are 82.08 x 224.64 um (18,438 um2) for the partition and 401.76 x 267.84 um
 | top cells | about 14,000 (estimate) | 19,369 placed and routed | run 025 |
 | top setup and hold, SS and FF, routed | met | setup -260 ps at SS (80 endpoints), hold -5.5 ps at FF (func), -231 ps at SS (shift) | run 025, open |
 | top logic checks | pass | gatesim, equiv, rtl, structure, crossings and LVS pass | run 025 |
-| top routing and DRC | clean | 0 router violations, no global-route overflow; DRC DRC_FIGURE | run 025 |
+| top routing and DRC | clean | 0 router violations, no global-route overflow; DRC deck on 222 of 1,107 windows: no marker outside the 16 rules a stock block breaks | run 025 |
 | top outline | about 1.5:1 | 401.76 x 267.84 um, 1.50 | run 008 |
 | channels between partitions | at most 10 um | 4.32 um | `make top-check` |
 | scan chains at the top | 8, within 10% | 7 of 500 to 501 (core), 1 of 97 (ctrl) | run 025, open |
 | flat timing across the hierarchy | met | func SS: partitions to predictor -4.7 ps, broadcast +53 ps, result path +89 ps; prediction loop 6 cycles (limit 7); FF hold -18 ps into the partitions; shift hold -269 ps | `make flat-timing` on run 025, open |
 | top static IR drop | 1.7% (its share) | VDD 1.18%, VSS 1.34% (estimate) | run 025 |
-| IR drop of both levels added | 2.5% per rail | IR_SUM_FIGURE (estimate) | `make ir-sum` on runs 012 and 025 |
+| IR drop of both levels added | 2.5% per rail | VDD 1.65%, VSS 1.87% (estimate) | `make ir-sum` on runs 012 and 025 |
 | ECO change count | at most 10% per level | not started | |
 
 Closed: the partition (every sign-off check), the function at both levels,
