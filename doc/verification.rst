@@ -158,8 +158,9 @@ These checks cover what the sign-off tool does not.
   At least 80% of each level must be gated, and the ungated flops are listed by
   their first hierarchical name and by clock source. It reads the partition's
   final database and the top's placed one until the top is routed. It must also
-  fail on both levels with the loads of the gates in ``u_sad`` and ``u_dist``
-  moved onto the gates' clock inputs.
+  fail on both levels with the loads of the gates in ``u_sad`` and ``u_dist``,
+  and of the tree builder's copies of those gates, moved onto the gates'
+  clock inputs.
 - ``make ir-sum``: adds the static IR drop of the partition's and the top's
   sign-off reports for each rail (VDD, VSS), and fails on a sum above 2.5% or
   on a report, rail or figure that is missing. It must also fail on two

@@ -25,8 +25,9 @@ strip, and the two 256x64 buffers in the east strip. Both are drawn by
 The partition `tcm_search` is signed off: `signoff run` gives SIGNOFF PASS
 on its routed database and GDS (run 012), and the same result again from a
 clean checkout through `make search-final`, which rebuilds an identical
-netlist. The top `tcm_top` has had six passes to GDS (runs 016, 018, 019,
-020, 023 and 025) and still misses timing, so **the design as a whole is not
+netlist; its database gave SIGNOFF PASS again with the head's RTL and
+bench. The top `tcm_top` has had five passes to GDS (runs 016, 018, 019,
+020 and 025) and still misses timing, so **the design as a whole is not
 signed off**. The top figures below are from run 025 (RTL of commit
 cfa79ea, scripts of bef81c2, the head's RTL and flow) unless a row names
 another run, and `runs/runs.csv` gives each run's commit.
