@@ -182,5 +182,5 @@ What is left
   its run 012 database has two (``make vt-check-final``).
 - ``make signoff`` was not run to its end on a clean checkout. A clean run
   started at 97c165a was stopped in the partition's detailed routing, which
-  takes 69 minutes and its second pass 81 more at four threads, so it could
-  not end within the session.
+  takes 69 minutes and its second pass 81 more at four threads, and the
+  runs above needed the machine.
