@@ -41,7 +41,10 @@ set_output_delay {*}$outside -min 0 [get_ports pix_ready]
 # SEARCH CENTRE AND FINAL VECTOR
 set centre_inputs [get_ports {pmv_valid pmv_x[*] pmv_y[*]}]
 set_input_delay {*}$outside -max 200 $centre_inputs
-set_input_delay {*}$outside -min 0 $centre_inputs
+# The hold view at these pins absorbs the partition's clock tree at nominal delay, and flat
+# timing with its 5% early and late derates read 18 ps less hold slack at FF. The partition
+# keeps that margin on its own side of the prediction loop.
+set_input_delay {*}$outside -min -25 $centre_inputs
 set vector_outputs [get_ports {pmv_ready mv_valid mv_x[*] mv_y[*]}]
 set_output_delay {*}$outside -max 150 $vector_outputs
 set_output_delay {*}$outside -min 0 $vector_outputs

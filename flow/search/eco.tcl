@@ -2,6 +2,8 @@ source flow/search/corners.tcl
 read_corners slow fast
 read_db build/tcm_search/5_1_route.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# Flops and clock gates stay LVT, so that no resize or flavour swap takes them to SLVT.
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]

@@ -8,6 +8,8 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_verilog build/tcm_search/1_synth.v
 link_design tcm_search
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# Flops and clock gates stay LVT, so that no resize or flavour swap takes them to SLVT.
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

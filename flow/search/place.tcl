@@ -1,6 +1,8 @@
 source flow/search/load.tcl
 read_db build/tcm_search/2_floorplan.odb
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# Flops and clock gates stay LVT, so that no resize or flavour swap takes them to SLVT.
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 read_sdc constraints/tcm_search.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6

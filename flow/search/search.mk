@@ -2,7 +2,7 @@ SEARCH_BUILD = build/tcm_search
 SEARCH_ORFS = $(SEARCH_BUILD)/orfs
 SEARCH_RESULTS = $(SEARCH_ORFS)/results/asap7/tcm_search/base
 SEARCH_RTL = $(sort $(wildcard rtl/search/*.sv)) $(wildcard rtl/common/*.sv)
-SEARCH_OPENROAD = openroad -exit -no_init -threads 4
+SEARCH_OPENROAD = openroad -exit -no_init -threads 8
 
 # One OpenROAD session for a stage, logged; the log's tail shows on a failure. A third
 # argument goes in front of the command, for variables of the session's own.
