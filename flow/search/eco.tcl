@@ -31,9 +31,23 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap
 report_corner_slack
+# The resizer also offers a cell of another size as a swap (BUFx5 to BUFx6f in run 026),
+# which overlapped its neighbours, so only a change of flavour is kept.
 set swaps [open build/tcm_search/5_2_eco_swaps.txt w]
+set kept 0
+set dropped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict get $before [$inst getName]] ne $master} { puts $swaps [list [$inst getName] $master] }
+  set old [dict get $before [$inst getName]]
+  if {$old eq $master} continue
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    incr dropped
+    continue
+  }
+  puts $swaps [list [$inst getName] $master]
+  incr kept
 }
 close $swaps
+puts "eco: $kept flavour swaps kept, $dropped changes of size left out"
+report_corner_slack

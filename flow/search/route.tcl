@@ -25,7 +25,10 @@ read_sdc constraints/tcm_search.func.sdc
 report_corner_slack
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 6
+# Extraction after detailed routing read hold at FF 12 ps below this estimate on scan
+# paths into the compensated unit (run 026: -5.7 ps with a margin of 6), so the margin
+# covers that difference.
+repair_timing -hold -hold_margin 15
 repair_timing -setup -repair_tns 100
 global_route -start_incremental
 detailed_placement
