@@ -29,25 +29,27 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap
-report_corner_slack
 # The resizer also offers a cell of another size as a swap (BUFx5 to BUFx6f in run 026),
-# which overlapped its neighbours, so only a change of flavour is kept.
+# which overlapped its neighbours. Such a change is undone and its cell held, and the
+# repair runs again, so that it finds flavour swaps elsewhere on the path.
+for {set pass 0} {$pass < 4} {incr pass} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap
+  set undone 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set old [dict get $before [$inst getName]]
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} continue
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    $inst setDoNotTouch 1
+    incr undone
+  }
+  puts "eco: pass $pass, $undone changes of size undone"
+  report_corner_slack
+  if {$undone == 0} break
+}
 set swaps [open build/tcm_search/5_2_eco_swaps.txt w]
-set kept 0
-set dropped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  set old [dict get $before [$inst getName]]
-  if {$old eq $master} continue
-  if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
-    $inst swapMaster [[ord::get_db] findMaster $old]
-    incr dropped
-    continue
-  }
-  puts $swaps [list [$inst getName] $master]
-  incr kept
+  if {[dict get $before [$inst getName]] ne $master} { puts $swaps [list [$inst getName] $master] }
 }
 close $swaps
-puts "eco: $kept flavour swaps kept, $dropped changes of size left out"
-report_corner_slack
