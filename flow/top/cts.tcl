@@ -530,6 +530,73 @@ estimate_parasitics -placement
 puts [format "cts: synchronizer clocked at %.1f ps at SS from %s, target %.1f ps" \
   [get_property [timer_pin $sync_inst CLK] arrival_max_rise] [[lindex $best 1] getName] $sync_target]
 
+# PORT REGISTERS
+# Port budgets count from the registers' mean arrival, and sign-off holds the registers on
+# port paths within 5% of the period of it. The skid buffers' ungated count and ready
+# registers sat at the ends of short branches, 100 ps before the mean (run 026 after the
+# tree, -101 ps from pix_in_valid), and 16 such registers broke the port skew limit in run
+# 025. Each ungated core_clk register on a port path that is clocked more than 15 ps off
+# the mean at SS or FF is hung on the tree net within 60 um whose arrivals come nearest to
+# both means. Gated registers keep their gate, whose group the balance above has placed.
+proc port_register_pins {} {
+  set pins {}
+  set ports [get_ports -quiet {pix_in_* res_out_*}]
+  foreach path [find_timing_paths -from $ports -group_path_count 5000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![$end is_top_level_port]} { lappend pins [get_full_name [$end instance]]/CLK }
+  }
+  foreach path [find_timing_paths -to $ports -group_path_count 5000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} { lappend pins [get_full_name [$start instance]]/CLK }
+  }
+  return [lsort -unique $pins]
+}
+
+estimate_parasitics -placement
+set core_registers [register_clock_pins core_clk]
+set late_mean [mean_arrival $core_registers max]
+set early_mean [mean_arrival $core_registers min]
+set taps [tree_taps]
+set tap_nets [lmap tap $taps {lindex $tap 0}]
+set moved 0
+set gated 0
+set port_pins [port_register_pins]
+set instances [dict create]
+foreach inst [$block getInsts] { dict set instances [string map {\\ {}} [$inst getName]] $inst }
+foreach name $port_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set miss [expr {max(abs([get_property $pin arrival_max_rise] - $late_mean), abs([get_property $pin arrival_min_rise] - $early_mean))}]
+  if {$miss <= 15.0} continue
+  set inst [dict get $instances [string map {\\ {}} [string range $name 0 end-4]]]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ni $tap_nets} {
+    incr gated
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  foreach tap $taps {
+    lassign $tap net late early tap_x tap_y
+    if {(abs($tap_x - $x) + abs($tap_y - $y)) / double($micron) > 60.0} continue
+    set tap_miss [expr {max(abs($late - $late_mean), abs($early - $early_mean))}]
+    if {$best eq "" || $tap_miss < [lindex $best 0]} { set best [list $tap_miss $net] }
+  }
+  if {$best eq "" || [lindex $best 0] >= $miss - 5.0} continue
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  incr moved
+}
+estimate_parasitics -placement
+set spread [lmap name $port_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  expr {[get_property $pin arrival_max_rise] - $late_mean}}]
+set spread [lsort -real $spread]
+puts [format "cts: %d port registers, %d moved to other tree nets, %d gated left off the mean; %.1f to %.1f ps about the mean at SS" \
+  [llength $port_pins] $moved $gated [lindex $spread 0] [lindex $spread end]]
+
 detailed_placement
 write_db build/tcm_top/4_1_tree.odb
 
