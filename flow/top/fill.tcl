@@ -1,4 +1,4 @@
-read_db build/tcm_top/5_2_eco.odb
+read_db build/tcm_top/5_2_route.odb
 set reports build/tcm_top/reports
 
 # ANTENNAS

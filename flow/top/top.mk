@@ -92,11 +92,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl
 	$(call top_stage,5_2_route,flow/top/detail_route.tcl,,8)
 
-# Timing repair on the extracted routed design, and routing of what it changed.
-$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/corners.tcl $(TOP_SDC)
-	$(call top_stage,5_2_eco,flow/top/eco.tcl,,8)
-
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_eco.odb flow/top/fill.tcl
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_route.odb flow/top/fill.tcl
 	$(call top_stage,5_3_fill,flow/top/fill.tcl)
 
 # FINAL DATABASE, NETLIST, SPEF AND GDS
