@@ -83,8 +83,9 @@ Readings of the specification
 Known weaknesses
 ----------------
 
-These mutants survive, and each was shown by analysis and by a bench that
-hashed every top-level output in every cycle to change nothing at the ports.
+These mutants survive. Each but the last was shown by analysis and by a bench
+that hashed every top-level output in every cycle to change nothing at the
+ports.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +105,10 @@ hashed every top-level output in every cycle to change nothing at the ports.
        entry 3 holds a live vector only when no push can come.
    * - ``tcm_search_seq``: reset value of ``pass_dy``
      - Starting a block sets ``pass_dy`` before any use.
+   * - ``tcm_search_seq``: ``drain_done`` stuck at 1 where it selects the
+       update of ``mv_y``
+     - Not yet analysed. It survived the partition's sign-off of run 031,
+       and no bench case or analysis covers it yet.
 
 Not checked by the bench: that ``pix_in_ready`` is a register output (not
 visible at the ports), gate-level behaviour, and the scan chains, which the

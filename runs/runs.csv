@@ -37,3 +37,20 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 025,2026-12-23,bef81c2,tcm_top,placement,-98.84,-449.28,39.99,,,,,008_top_reset_and_tree.rst
 025,2026-12-23,bef81c2,tcm_top,clock tree,-156.72,-1977.49,4.84,,,,,008_top_reset_and_tree.rst
 025,2026-12-23,bef81c2,tcm_top,global route,-200.92,-2199.27,0.14,0,,,,008_top_reset_and_tree.rst
+026,2026-12-24,9bd22f7,tcm_top,placement,-43.50,-158.30,40.83,,,,,009_partition_pass_and_top_tree.rst
+026,2026-12-24,9bd22f7,tcm_top,clock tree,-152.00,-2288.23,4.79,,,,,009_partition_pass_and_top_tree.rst
+027,2026-12-24,9bd22f7,tcm_top,clock tree,-553.27,-102207.04,-119.23,,,,,009_partition_pass_and_top_tree.rst
+028,2026-12-24,9bd22f7,tcm_top,clock tree,-468.83,-255427.41,-549.68,,,,,009_partition_pass_and_top_tree.rst
+029,2026-12-24,9bd22f7,tcm_top,placement,-97.82,-421.18,40.33,,,,,009_partition_pass_and_top_tree.rst
+029,2026-12-24,9bd22f7,tcm_top,clock tree,-175.29,-20424.45,-49.78,,,,,009_partition_pass_and_top_tree.rst
+030,2026-12-24,fa11187,tcm_top,clock tree,-148.26,-2262.61,4.79,,,,,009_partition_pass_and_top_tree.rst
+030,2026-12-24,fa11187,tcm_top,global route,-119.61,-4460.34,-36.12,0,,,,009_partition_pass_and_top_tree.rst
+030,2026-12-24,fa11187,tcm_top,detailed route,-113.24,-689.61,-7.56,,,,,009_partition_pass_and_top_tree.rst
+026,2026-12-24,9bd22f7,tcm_search,detailed route,-45.23,-650.21,-5.67,,,,,009_partition_pass_and_top_tree.rst
+031,2026-12-24,be903aa,tcm_search,global route,-2.35,-2.35,9.87,,,,,009_partition_pass_and_top_tree.rst
+031,2026-12-24,be903aa,tcm_search,detailed route,-82.77,-1931.00,2.09,,,,,009_partition_pass_and_top_tree.rst
+031,2026-12-24,be903aa,tcm_search,sign-off,10.11,0,2.09,,0,6111,,009_partition_pass_and_top_tree.rst
+031,2026-12-24,6e78eb0,tcm_top,placement,-110.58,-1120.59,40.42,,,,,009_partition_pass_and_top_tree.rst
+031,2026-12-24,6e78eb0,tcm_top,clock tree,-168.64,-2350.01,3.48,,,,,009_partition_pass_and_top_tree.rst
+031,2026-12-24,6e78eb0,tcm_top,global route,-169.00,-2987.85,-28.45,0,,,,009_partition_pass_and_top_tree.rst
+031,2026-12-24,6e78eb0,tcm_top,detailed route,-206.22,-3735.40,-35.31,,0,,,009_partition_pass_and_top_tree.rst
