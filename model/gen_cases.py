@@ -222,6 +222,12 @@ def runs():
         frame(8, 8, natural(98)),
         frame(8, 8, natural(99)),
     ])
+    lists["held_results"] = (4, [
+        frame(8, 1, natural(100), register_size=(8, 8)),
+        frame(8, 8, natural(101)),
+        frame(8, 8, natural(102)),
+        frame(8, 8, natural(103)),
+    ])
     return lists
 
 

@@ -14,6 +14,30 @@ sdc = ["constraints/tcm_search.func.sdc"]
 name = "shift"
 sdc = ["constraints/tcm_search.shift.sdc"]
 
+# EXTRA BENCH
+# The design's bench already has the twelve runs that the sign-off tool allows.
+[[extra_bench]]
+top = "tcm_tb"
+files = [
+  "rtl/common/clock_gate.sv",
+  "rtl/common/clock_mux.sv",
+  "rtl/common/reset_stage.sv",
+  "rtl/common/reset_sync.sv",
+  "rtl/common/sram_256x128.sv",
+  "rtl/common/sram_256x64.sv",
+  "rtl/common/sram_64x256.sv",
+  "rtl/top/tcm_axi_regs.sv",
+  "rtl/top/tcm_event_counter.sv",
+  "rtl/top/tcm_history_queue.sv",
+  "rtl/top/tcm_pixel_dist.sv",
+  "rtl/top/tcm_predictor.sv",
+  "rtl/top/tcm_result_fmt.sv",
+  "rtl/top/tcm_skid_buffer.sv",
+  "rtl/top/tcm_top.sv",
+  "tb/tcm_tb.sv",
+]
+plusargs = ["+test=held_results +seed=13"]
+
 # PORT BUDGETS
 # The partition's own budgets, derived from the top's floorplan in the
 # specification (section Budgets). Shift mode gives every port 30% of scan_clk.

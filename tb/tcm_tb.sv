@@ -1318,6 +1318,39 @@ module tcm_tb;
     finish_run(1'b0);
   endtask
 
+  // The result port is held long enough for the partitions to fill their
+  // result registers and wait in their final state, where the predictor
+  // still hands them the next centre. A hold that filled them all lets at
+  // least 14 words out at once: two in the formatter's output, and a slice,
+  // a result register and a slot for each partition.
+  task automatic test_held_results();
+    longint checked;
+    longint most_released;
+
+    watchdog_cycles = 300000;
+    gap_percent = 10;
+    ready_percent = 90;
+    power_up();
+    release_target = plan_frames;
+
+    most_released = 0;
+    for (int fi = 1; fi < plan_frames; fi++) begin
+      wait_frame_sent(0, fi);
+      repeat (random_range(1000, 3000)) @(negedge core_clk);
+      stall_until = core_edge + longint'(random_range(9000, 12000));
+      while (core_edge < stall_until) @(posedge core_clk);
+      checked = results_checked;
+      repeat (200) @(posedge core_clk);
+      $display("bench: result port held in frame %0d until %0d, then %0d words in 200 cycles", fi,
+               stall_until, results_checked - checked);
+      most_released = max_int(most_released, results_checked - checked);
+    end
+    if (most_released < 14)
+      fail($sformatf("no hold filled every result register (at most %0d words at once)",
+                     most_released));
+    finish_run(1'b0);
+  endtask
+
   task automatic check_access(input logic [11:0] address, input bit write,
                               input logic [31:0] data, input logic [3:0] strobes,
                               input logic [1:0] expected_response);
@@ -1692,6 +1725,7 @@ module tcm_tb;
       "ctrl_reset":  test_ctrl_reset();
       "resync":      test_resync();
       "uneven":      test_uneven();
+      "held_results": test_held_results();
       "registers":   test_registers();
       "reset_sweep": test_reset_sweep();
       default: begin
