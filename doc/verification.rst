@@ -19,7 +19,10 @@ responses, and the status counters.
 Runs
 ----
 
-The sign-off tool runs the bench twelve times, each with a watchdog.
+The sign-off tool runs the bench twelve times, each with a watchdog, which
+is as many runs as it allows. A thirteenth run, ``held_results``, is listed
+as an extra bench in both levels' sign-off configurations. It counts for
+coverage and mutants, but not at a release.
 
 .. list-table::
    :header-rows: 1
@@ -66,10 +69,18 @@ The sign-off tool runs the bench twelve times, each with a watchdog.
      - one partition starved of pixels inside a row and at a row end while
        the partition above runs ahead
      - S2
+   * - ``held_results`` (extra bench)
+     - ``res_out_ready`` held low for 9,000 to 12,000 cycles once in each
+       frame, so that the partitions fill their result registers and wait
+       after ``mv_valid`` while the predictor hands them the next centre.
+       Fails unless some hold lets at least 14 words out within 200 cycles of
+       its end (the formatter's output and spare registers, and a slice, a
+       result register and a slot for each partition).
+     - none
 
-All twelve runs take about 11 s of simulation together. The sign-off tool
-also measures line and branch coverage over the RTL and draws mutants at
-both levels.
+All twelve runs take about 11 s of simulation together, and
+``held_results`` about 1.6 s more. The sign-off tool also measures line and
+branch coverage over the RTL and draws mutants at both levels.
 
 Readings of the specification
 -----------------------------
@@ -83,9 +94,8 @@ Readings of the specification
 Known weaknesses
 ----------------
 
-These mutants survive. Each but the last was shown by analysis and by a bench
-that hashed every top-level output in every cycle to change nothing at the
-ports.
+These mutants survive. Each was shown by analysis and by a bench that hashed
+every top-level output in every cycle to change nothing at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +115,20 @@ ports.
        entry 3 holds a live vector only when no push can come.
    * - ``tcm_search_seq``: reset value of ``pass_dy``
      - Starting a block sets ``pass_dy`` before any use.
-   * - ``tcm_search_seq``: ``drain_done`` stuck at 1 where it selects the
-       update of ``mv_y``
-     - Not yet analysed. It survived the partition's sign-off of run 031,
-       and no bench case or analysis covers it yet.
+
+One more partition mutant is caught only by the extra run. With
+``drain_done`` stuck at 1 where it selects the update of ``mv_y``, the
+register follows ``final_y`` in every cycle. The predictor and the history
+queues use ``mv_y`` only as sampled with ``mv_valid``, when both versions
+agree. A partition whose slot is still full waits in its final state after
+``mv_valid``, though, and there it takes the next centre as soon as the
+predictor offers it. A new ``centre_y`` that differs from the last one moves
+``final_y``, so the slot then loads a wrong ``mv_y`` and a wrong row for the
+compensated pass, and the result word differs. The slot is still full at
+that point only while the partition's result register waits on the
+formatter. In none of the twelve runs does a partition take a centre in its
+final state, so at a release, where only they count, this mutant would
+survive again.
 
 Not checked by the bench: that ``pix_in_ready`` is a register output (not
 visible at the ports), gate-level behaviour, and the scan chains, which the
