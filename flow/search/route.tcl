@@ -23,7 +23,9 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/tcm_search.func.sdc
 report_corner_slack
-repair_design
+# Extraction read 0.331 ns at FF on the loads of a 108-load buffer that this estimate put
+# just under the 0.32 ns limit (run 031), so slew is repaired with a margin of 10%.
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 # Extraction after detailed routing read hold at FF 12 ps below this estimate on scan
 # paths into the compensated unit (run 026: -5.7 ps with a margin of 6), so the margin
