@@ -89,23 +89,201 @@ foreach inst $macros {
   $pin disconnect
 }
 
+# CORE_CLK TRUNK
+# The top's registers lie in a ring of strips round the partitions, and over a partition
+# the top has M7 alone, where no repeater can stand. The trunk follows the ring from the
+# root mux beside the clock pins, both ways along the south strip and up the west and
+# east strips, with a repeater every 100 um. Every repeater's input also feeds a tap
+# buffer, and the registers and clock gates are hung on the nearest tap. The tree
+# builder then builds only the trees below the taps. Left
+# to itself, it copied the root mux into the west and north strips and fed the copies
+# across the partitions (run 031: 0.81 ns of slew at a copy's input, 243 ps of shift
+# hold).
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+  [lmap inst $macros {if {[[$inst getMaster] getName] ne "tcm_search"} continue; set inst}]]
+set core [$block getCoreArea]
+set row_left [[[lindex $partitions 0] getBBox] xMin]
+set row_right [[[lindex $partitions end] getBBox] xMax]
+set row_bottom [[[lindex $partitions 0] getBBox] yMin]
+set row_top [[[lindex $partitions 0] getBBox] yMax]
+set west_x [expr {([$core xMin] + $row_left) / 2}]
+set east_x [expr {$row_right + 10 * $micron}]
+set south_y [expr {([$core yMin] + $row_bottom) / 2}]
+set north_y [expr {($row_top + [$core yMax]) / 2}]
+set root_mux [$block findInst u_core_clk_mux]
+set root_net [[$root_mux findITerm Y] getNet]
+lassign [[$root_mux findITerm Y] getAvgXY] found root_x root_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# A buffer of the given master, placed at a point and driven from a net, with a net of
+# its own on its output.
+proc place_buffer {master_name name x y input} {
+  global block site_width row_height
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x / double($site_width)) * $site_width}] \
+    [expr {round($y / double($row_height)) * $row_height}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Stations every pitch along a path of points, the first on its first point. Returns
+# each station's point.
+proc stations {points pitch} {
+  set result [list [lindex $points 0]]
+  set carried 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length == 0} continue
+    set position [expr {$pitch - $carried}]
+    while {$position <= $length} {
+      set fraction [expr {$position / $length}]
+      lappend result [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+      set position [expr {$position + $pitch}]
+    }
+    set carried [expr {$length - ($position - $pitch)}]
+  }
+  return $result
+}
+
+set pitch [expr {100 * $micron}]
+set paths [dict create \
+  west [list [list $root_x $south_y] [list $west_x $south_y] [list $west_x $north_y]] \
+  east [list [list $root_x $south_y] [list $east_x $south_y] [list $east_x $north_y]]]
+set root_buffer [place_buffer BUFx24_ASAP7_75t_L core_clk_trunk_root $root_x [expr {$root_y + $row_height}] $root_net]
+set trunk_net [[$root_buffer findITerm Y] getNet]
+set trunk_buffers [list $root_buffer]
+set tap_buffers {}
+dict for {side points} $paths {
+  set input $trunk_net
+  set index 0
+  foreach point [stations $points $pitch] {
+    lassign $point x y
+    if {!($side eq "east" && $index == 0)} {
+      lappend tap_buffers [place_buffer BUFx12_ASAP7_75t_L core_clk_tap_${side}_$index $x [expr {$y + $row_height}] $input]
+    }
+    set repeater [place_buffer BUFx24_ASAP7_75t_L core_clk_trunk_${side}_$index $x $y $input]
+    lappend trunk_buffers $repeater
+    set input [[$repeater findITerm Y] getNet]
+    incr index
+  }
+}
+
+# The north strip is reached through the three channels between the partitions, each by
+# one wire from a BUFx24 in the south strip to a tap in the north strip. Round the ring
+# its middle was 450 ps from the root at SS, against 200 ps this way.
+for {set channel 0} {$channel < [llength $partitions] - 1} {incr channel} {
+  set channel_x [expr {([[[lindex $partitions $channel] getBBox] xMax] + [[[lindex $partitions [expr {$channel + 1}]] getBBox] xMin]) / 2}]
+  set riser [place_buffer BUFx24_ASAP7_75t_L core_clk_trunk_riser_$channel $channel_x $south_y $trunk_net]
+  lappend trunk_buffers $riser
+  lappend tap_buffers [place_buffer BUFx12_ASAP7_75t_L core_clk_tap_riser_$channel $channel_x $north_y [[$riser findITerm Y] getNet]]
+}
+puts "cts: core_clk trunk of [llength $trunk_buffers] repeaters and [llength $tap_buffers] taps"
+
+# SINKS ON THE TAPS
+set taps_at [lmap tap $tap_buffers {list $tap {*}[lrange [[$tap findITerm A] getAvgXY] 1 2]}]
+set sinks 0
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || $inst in $trunk_buffers || $inst in $tap_buffers} continue
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  foreach tap $taps_at {
+    lassign $tap buffer tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
+  }
+  $iterm disconnect
+  $iterm connect [[[lindex $best 1] findITerm Y] getNet]
+  incr sinks
+}
+puts "cts: $sinks core_clk sinks hung on the taps"
+
+# PARTITION FEEDS
+# Each partition's pin is fed from the root along the south strip, with a repeater every
+# 100 um and a BUFx12 below the pin, so that its clock comes as early as the top allows.
+# Delay is added in front of the feed once the top's registers are balanced.
+set feed_heads [dict create]
+foreach inst $partitions {
+  set sink [$inst findITerm core_clk]
+  lassign [$sink getAvgXY] found pin_x pin_y
+  set input $trunk_net
+  set index 0
+  set first {}
+  foreach point [stations [list [list $root_x $south_y] [list $pin_x $south_y]] $pitch] {
+    lassign $point x y
+    set buffer [place_buffer BUFx16f_ASAP7_75t_L clkbuf_[$inst getName]_feed_$index $x [expr {$y - $row_height}] $input]
+    if {$first eq ""} { set first $buffer }
+    set input [[$buffer findITerm Y] getNet]
+    incr index
+  }
+  set pin_buffer [place_buffer BUFx12_ASAP7_75t_L clkbuf_[$inst getName]_pin $pin_x [expr {[[$inst getBBox] yMin] - 2 * $row_height}] $input]
+  $sink connect [[$pin_buffer findITerm Y] getNet]
+  dict set feed_heads [$inst getName] $first
+}
+
 # CLOCK TREES
-# The tree builder treats each clock gate as a macro and balances the gates' trees
-# against the ungated registers' tree with delay buffers from its own estimate. In run
-# 020 that left one root mux copy 240 ps behind the other and the ungated registers up to
-# 300 ps after the gated ones once routed. Its delay buffers are left out, and the
-# groups are balanced below from measured arrivals.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+# Below each tap and each clock gate, and from the ctrl_clk root mux. The tree builder
+# balances gated against ungated branches with delay buffers from its own estimate; in
+# run 020 that left groups 300 ps apart once routed, so its delay buffers are left out
+# and the groups are balanced below from measured arrivals.
+set tree_nets [lmap tap $tap_buffers {[[$tap findITerm Y] getNet] getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[[$block findInst u_ctrl_clk_mux] findITerm Y] getNet] getName]
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -distance_between_buffers 50 -repair_clock_nets -delay_buffer_derate 0
+
+# Some of the gates that the tree builder copies come without a clock (run 032 trial:
+# two copies of u_dist's capture gates with CLK open). Each such copy takes the clock of
+# the gate it was copied from.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+  if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original_name]} {
+    error "cts: clock gate [$inst getName] has no clock"
+  }
+  set original [$block findInst $original_name]
+  [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+  puts "cts: [$inst getName] takes the clock of $original_name"
+}
+
+# The tree builder copies a clock gate towards a far cluster of its registers and leaves
+# the copy's own net without a tree (run 032 trial: 257 skid buffer registers on one net).
+# Those nets get their trees in a second pass.
+set bare_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {[llength [$net getITerms]] > 21} { lappend bare_nets [$net getName] }
+}
+if {[llength $bare_nets]} {
+  puts "cts: second pass for [llength $bare_nets] gate nets without a tree: $bare_nets"
+  clock_tree_synthesis -clk_nets [join $bare_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable -distance_between_buffers 50 -repair_clock_nets -delay_buffer_derate 0
+}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_register_latency
 
 # GROUP BALANCE
 # Registers are grouped by the cell that their clock passes last before the tree below
-# it: a clock gate, or for ungated registers the tree buffer next to a root mux. Each
-# group whose mean arrival at SS lies more than half a step before the latest group's
-# gets buffers in front of that cell, counted from the measured step, and the
-# measurement is repeated.
+# it: a clock gate, or for ungated registers the buffer below a tap or below the ctrl_clk
+# root mux. Delay then goes in front of that cell, where it moves no other group. Each group
+# whose mean arrival at SS lies more than half a step before the target gets buffers in
+# front of that cell, counted from the measured step, and the measurement is repeated.
+# The core_clk target is the latest group, or the partitions' pins plus their insertion
+# delay where that is later, since no pin can be clocked before its feed. It is set once,
+# so that a gate below another gate that gains delay cannot raise it.
 proc group_root {pin} {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set iterm [$inst findITerm CLK]
@@ -115,7 +293,9 @@ proc group_root {pin} {
     if {$driver eq ""} { return "" }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} { return [list $driver CLK] }
-    if {[string match AO22* $master]} { return [list $below [expr {$below eq $inst ? "CLK" : "A"}]] }
+    if {[string match core_clk_tap_* [$driver getName]] || [string match AO22* $master]} {
+      return [list $below [expr {$below eq $inst ? "CLK" : "A"}]]
+    }
     set below $driver
     set iterm [$driver findITerm A]
   }
@@ -131,13 +311,21 @@ proc clock_groups {clock} {
   return $groups
 }
 
+set partition_clocks [lmap inst $partitions {timer_pin $inst core_clk}]
 foreach clock {core_clk ctrl_clk} {
   set step 25.0
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < 6} {incr pass} {
     estimate_parasitics -placement
     set groups [clock_groups $clock]
     set means [dict map {root pins} $groups {mean_arrival $pins max}]
-    set target [lindex [lsort -real [dict values $means]] end]
+    if {$pass == 0} {
+      set target [lindex [lsort -real [dict values $means]] end]
+      if {$clock eq "core_clk"} {
+        foreach pin $partition_clocks {
+          set target [expr {max($target, [get_property $pin arrival_max_rise] + $slow_delay)}]
+        }
+      }
+    }
     set added 0
     dict for {root mean} $means {
       set count [expr {int(round(($target - $mean) / $step))}]
@@ -151,7 +339,7 @@ foreach clock {core_clk ctrl_clk} {
       }
       incr added $count
     }
-    puts [format "cts: %s pass %d, %d groups, latest %.1f ps at SS, %d buffers added" \
+    puts [format "cts: %s pass %d, %d groups, target %.1f ps at SS, %d buffers added" \
       $clock $pass [dict size $groups] $target $added]
     if {$added == 0} break
   }
@@ -163,14 +351,46 @@ foreach clock {core_clk ctrl_clk} {
 }
 report_register_latency
 
-# CORE_CLK DELAY
-# Each partition's pin must be clocked the partition's insertion delay ahead of the top's
-# registers, which is more than the tree leaves between the root muxes and the registers.
-# So each partition is hung on the output of the earliest copy of the mux, through a BUFx12
-# beside the mux and another beside its pin, and buffers then go one at a time after every
-# copy, ahead of all its other loads, until the top's registers are clocked that much after
-# the partitions' pins at SS.
-# The tree builder copies clock gates and the root muxes beside their loads (clone_1_...).
+# PARTITION DELAY
+# Each partition's pin must be clocked its insertion delay ahead of the top's registers.
+# The feed's buffers gain about 1.9 times as much delay from FF to SS as the partition's
+# tree does (1.57), so no length matches both corners. Buffers go one at a time behind
+# the feed's first buffer while they bring the sum of the two corners' misses down.
+set core_registers [register_clock_pins core_clk]
+proc partition_miss {pin} {
+  global core_registers slow_delay fast_delay
+  set slow [expr {[mean_arrival $core_registers max] - [get_property $pin arrival_max_rise] - $slow_delay}]
+  set fast [expr {[mean_arrival $core_registers min] - [get_property $pin arrival_min_rise] - $fast_delay}]
+  return [list $slow $fast]
+}
+foreach inst $partitions {
+  set pin [timer_pin $inst core_clk]
+  set head [dict get $feed_heads [$inst getName]]
+  lassign [[$head findITerm Y] getAvgXY] found x y
+  set slow_step 26.0
+  set fast_step 14.0
+  set added 0
+  while {$added < 40} {
+    lassign [partition_miss $pin] slow fast
+    if {abs($slow - $slow_step) + abs($fast - $fast_step) >= abs($slow) + abs($fast)} break
+    set loads [lmap iterm [[[$head findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      timer_pin [$iterm getInst] [[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+      -location "[expr {$x / double($micron)}] [expr {$y / double($micron) - 1.0}]" \
+      -buffer_name core_clk_feed_buffer -net_name core_clk_feed
+    estimate_parasitics -placement
+    lassign [partition_miss $pin] after_slow after_fast
+    set slow_step [expr {max(5.0, $slow - $after_slow)}]
+    set fast_step [expr {max(3.0, $fast - $after_fast)}]
+    incr added
+  }
+  lassign [partition_miss $pin] slow fast
+  puts [format "cts: %s pin after %d buffers, registers %.1f ps late at SS and %.1f ps at FF against its insertion delay" \
+    [$inst getName] $added $slow $fast]
+}
+
+# A root mux, and any copy of it that the tree builder made (clone_1_...).
 proc mux_copies {name} {
   return [lmap inst [[ord::get_db_block] getInsts] {
     if {![string match $name [$inst getName]] && ![string match clone_*_$name [$inst getName]]} continue
@@ -185,94 +405,11 @@ proc add_delay {driver label} {
     -buffer_name ${label}_buffer -net_name $label
 }
 
-set core_muxes [mux_copies u_core_clk_mux]
-set partitions [lmap inst $macros {if {[[$inst getMaster] getName] ne "tcm_search"} continue; set inst}]
-set partition_taps {}
-set partition_roots [dict create]
-foreach inst $partitions {
-  set sink [$inst findITerm core_clk]
-  lassign [$sink getAvgXY] found x y
-  # The partitions' clock pins are on their south edges, so each takes the nearest copy
-  # of the mux in the south strip, and its feed runs along the strip. A copy in the north
-  # strip left 230 um of the feed unrepeated over the channels (run 023).
-  set south [lmap mux $core_muxes {
-    if {[lindex [[$mux findITerm Y] getAvgXY] 2] >= [[$inst getBBox] yMin]} continue
-    set mux}]
-  if {[llength $south] == 0} { set south $core_muxes }
-  set root_mux [lindex [lsort -real -index 0 [lmap mux $south {
-    lassign [[$mux findITerm Y] getAvgXY] found mux_x mux_y
-    list [expr {abs($mux_x - $x) + abs($mux_y - $y)}] $mux}]] 0 1]
-  dict set partition_roots [$inst getName] $root_mux
-  $sink connect [[$root_mux findITerm Y] getNet]
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $inst core_clk] \
-    -location "[expr {$x / double($micron)}] [expr {[[$inst getBBox] yMin] / double($micron) - 2.0}]" \
-    -buffer_name clkbuf_[$inst getName]_pin -net_name [$inst getName]_clk
-  lassign [[$root_mux findITerm Y] getAvgXY] found mux_x mux_y
-  # Repeaters every 60 um or less between the pin's buffer and the tap's, so that the
-  # wire's delay does not depend on its layer, and repair later finds nothing to buffer.
-  # In run 021 repair buffered these wires after the tree and moved the partitions' clocks
-  # by up to 200 ps.
-  set pin_y [expr {[[$inst getBBox] yMin] - 2.0 * $micron}]
-  set span [expr {(abs($mux_x - $x) + abs($mux_y + 2.0 * $micron - $pin_y)) / double($micron)}]
-  set repeaters [expr {int(ceil($span / 60.0)) - 1}]
-  set driven [clock_driver $sink]
-  for {set i 1} {$i <= $repeaters} {incr i} {
-    set fraction [expr {double($i) / ($repeaters + 1)}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $driven A] \
-      -location "[expr {($x + ($mux_x - $x) * $fraction) / double($micron)}] [expr {($pin_y + ($mux_y - $pin_y) * $fraction) / double($micron)}]" \
-      -buffer_name clkbuf_[$inst getName]_repeater -net_name [$inst getName]_clk_repeated
-    set driven [clock_driver [$driven findITerm A]]
-  }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $driven A] \
-    -location "[expr {$mux_x / double($micron)}] [expr {$mux_y / double($micron) + 2.0}]" \
-    -buffer_name clkbuf_[$inst getName]_tap -net_name [$inst getName]_clk_trunk
-  lappend partition_taps [clock_driver [$driven findITerm A]]
-  puts [format "cts: %s clock from %s over %.0f um with %d repeaters" [$inst getName] [$root_mux getName] $span $repeaters]
-}
-estimate_parasitics -placement
-set core_registers [register_clock_pins core_clk]
-set partition_clocks [lmap inst $partitions {timer_pin $inst core_clk}]
-# The chain's buffers gain about 1.9 times as much delay from FF to SS as the partition's
-# tree does (1.57), so no length matches both corners. Buffers are added while they bring
-# the sum of the two corners' misses down, with steps measured after each buffer.
-proc chain_miss {slow_step fast_step} {
-  global core_registers partition_clocks slow_delay fast_delay
-  set slow [expr {[mean_arrival $core_registers max] - [mean_arrival $partition_clocks max] + $slow_step - $slow_delay}]
-  set fast [expr {[mean_arrival $core_registers min] - [mean_arrival $partition_clocks min] + $fast_step - $fast_delay}]
-  return [expr {abs($slow) + abs($fast)}]
-}
-set slow_step 26.0
-set fast_step 14.0
-set chain 0
-while {$chain < 40} {
-  if {[chain_miss $slow_step $fast_step] >= [chain_miss 0 0]} break
-  set before [mean_arrival $core_registers max]
-  set before_fast [mean_arrival $core_registers min]
-  foreach mux $core_muxes {
-    set loads [lmap pin [[[$mux findITerm Y] getNet] getITerms] {
-      if {![$pin isInputSignal] || [$pin getInst] in $partition_taps} continue
-      timer_pin [$pin getInst] [[$pin getMTerm] getName]}]
-    lassign [[$mux findITerm Y] getAvgXY] found mux_x mux_y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
-      -location "[expr {$mux_x / double($micron)}] [expr {$mux_y / double($micron) + 1.0}]" \
-      -buffer_name core_clk_delay_buffer -net_name core_clk_delay
-  }
-  estimate_parasitics -placement
-  set slow_step [expr {max(5.0, [mean_arrival $core_registers max] - $before)}]
-  set fast_step [expr {max(3.0, [mean_arrival $core_registers min] - $before_fast)}]
-  incr chain
-  puts [format "cts: delay buffer %d, steps %.1f ps at SS and %.1f ps at FF" $chain $slow_step $fast_step]
-}
-puts [format "cts: %d buffers after each of %d core_clk root muxes, registers %.1f ps after the partitions' pins at SS and %.1f ps at FF" \
-  $chain [llength $core_muxes] [expr {[mean_arrival $core_registers max] - [mean_arrival $partition_clocks max]}] \
-  [expr {[mean_arrival $core_registers min] - [mean_arrival $partition_clocks min]}]]
-
 # CTRL_CLK DELAY
 # ctrl_clk meets core_clk at the register port. The ctrl tree is the smaller, so buffers go
 # one at a time after its root mux until the registers on the crossing paths of both clocks
-# are clocked together at SS. Every copy of the mux gets the same chain. The chain follows
-# the mux, which keeps both trees balanced in shift mode as well.
+# are clocked together at SS. The chain follows the mux, which keeps both trees balanced in
+# shift mode as well.
 proc crossing_pins {from to} {
   set launch {}
   set capture {}
@@ -308,10 +445,9 @@ puts [format "cts: %d buffers after each of %d ctrl_clk root muxes, crossing reg
   [expr {[mean_arrival $core_pins min] - [mean_arrival $ctrl_pins min]}]]
 
 # SCAN_CLK BALANCE
-# The tree builder copies each root mux towards its loads and balances the copies' func
-# clocks with a tree in front of them, which scan_clk does not pass. So scan_clk is defined
-# here for the measurement alone, and each copy's scan input gets buffers until it lags the
-# func input by the same time at every copy. Shift mode then sees the functional skew.
+# scan_clk enters both root muxes from its own pin. It is defined here for the measurement
+# alone, and each mux's scan input gets buffers until it lags the func input by the same
+# time at both muxes. Shift mode then sees the functional skew.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 estimate_parasitics -placement
 set copies [concat [mux_copies u_core_clk_mux] [mux_copies u_ctrl_clk_mux]]
@@ -344,13 +480,12 @@ foreach net [$block getNets] {
 }
 
 # MACRO TAPS
-# Each macro's clock comes from the net of the core tree whose arrival fits best (other
-# macros' own buffers aside), through a BUFx12 beside that net's driver and another beside
-# the macro's pin, so that the tree itself only sees one more input. A partition's pin is
-# then clocked its insertion delay ahead of its own neighbouring registers at SS, so that
-# its registers are clocked with them. A row buffer is clocked 40 ps ahead of its registers
-# at FF, where its 50 ps of hold binds, so that hold is met with little padding. The choice
-# is made from the arrivals measured, and made again up to three times.
+# Each row buffer's clock comes from the net of the core tree whose arrival fits best
+# (other macros' own buffers aside), through a BUFx12 beside that net's driver and another
+# beside the macro's pin, so that the tree itself only sees one more input. A row buffer is
+# clocked 40 ps ahead of its registers at FF, where its 50 ps of hold binds, so that hold
+# is met with little padding. The choice is made from the arrivals measured, and made
+# again up to three times.
 proc tree_taps {} {
   set taps {}
   set front {}
@@ -376,28 +511,9 @@ proc tree_taps {} {
   return $taps
 }
 
-# The chain's delay is taken as measured, plus a wire term of 0.003 ps/um2 at FF and
-# 0.006 ps/um2 at SS times the change in the square of the wire's length from the tap to
-# the pin's buffer.
-# A mux copy's output net and the nets of the delay chain that follows it.
-proc trunk_nets {mux} {
-  set nets [list [[$mux findITerm Y] getNet]]
-  set front [lindex $nets 0]
-  while {$front ne ""} {
-    set next ""
-    foreach load [$front getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && [string match core_clk_delay_buffer* [$inst getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    if {$next ne ""} { lappend nets $next }
-    set front $next
-  }
-  return $nets
-}
-
-proc retap {sink taps target side} {
+# The chain's delay is taken as measured, plus a wire term of 0.003 ps/um2 at FF times
+# the change in the square of the wire's length from the tap to the pin's buffer.
+proc retap {sink taps target} {
   set first [clock_driver $sink]
   set tap_buffer [clock_driver [$first findITerm A]]
   while {[string match *_repeater* [$tap_buffer getName]]} {
@@ -407,8 +523,6 @@ proc retap {sink taps target side} {
   set input [$tap_buffer findITerm A]
   lassign [[$first findITerm A] getAvgXY] found x y
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set index [expr {$side eq "max" ? 1 : 2}]
-  set factor [expr {$side eq "max" ? 0.006 : 0.003}]
   set squares {}
   foreach tap $taps {
     lassign $tap net late early tap_x tap_y
@@ -416,26 +530,18 @@ proc retap {sink taps target side} {
   }
   set current [lsearch -inline -index 0 $taps [$input getNet]]
   set sink_pin [timer_pin [$sink getInst] [[$sink getMTerm] getName]]
-  set chain [expr {[get_property $sink_pin arrival_${side}_rise] - [lindex $current $index]
-                   - $factor * [dict get $squares [lindex $current 0]]}]
+  set chain [expr {[get_property $sink_pin arrival_min_rise] - [lindex $current 2]
+                   - 0.003 * [dict get $squares [lindex $current 0]]}]
   # A row buffer takes a tap more than 100 um away only when none is nearer. The wire
   # term misjudged the long ones by up to 250 ps at SS once routed, and in run 020 a far
-  # tap chosen for a better estimate clocked u_mfrow1 456 ps early. A partition takes a
-  # tap on the trunk only, a root mux or its delay chain: a leaf tap near its pin was
-  # misjudged by 330 ps and cost 3,900 hold buffers.
-  # A partition keeps to the trunk of its own mux copy, so that its feed stays in the
-  # south strip.
-  global partition_roots
-  set trunk {}
-  if {$side eq "max"} { set trunk [trunk_nets [dict get $partition_roots [[$sink getInst] getName]]] }
+  # tap chosen for a better estimate clocked u_mfrow1 456 ps early.
   set near [lmap tap $taps {
-    if {$side eq "min" && sqrt([dict get $squares [lindex $tap 0]]) > 100.0} continue
-    if {$side eq "max" && [lindex $tap 0] ni $trunk} continue
+    if {sqrt([dict get $squares [lindex $tap 0]]) > 100.0} continue
     set tap}]
   if {[llength $near] == 0} { set near $taps }
   set best {}
   foreach tap $near {
-    set miss [expr {abs([lindex $tap $index] + $chain + $factor * [dict get $squares [lindex $tap 0]] - $target)}]
+    set miss [expr {abs([lindex $tap 2] + $chain + 0.003 * [dict get $squares [lindex $tap 0]] - $target)}]
     if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss {*}$tap] }
   }
   lassign $best miss net late early tap_x tap_y
@@ -444,20 +550,19 @@ proc retap {sink taps target side} {
   $tap_buffer setLocation $tap_x $tap_y
 }
 
-proc macro_target {inst} {
-  global neighbours slow_delay
-  set registers [dict get $neighbours [$inst getName]]
-  if {[[$inst getMaster] getName] eq "tcm_search"} {
-    return [list max [expr {[mean_arrival $registers max] - $slow_delay}]]
-  }
-  return [list min [expr {[mean_arrival $registers min] - 40.0}]]
-}
-
 estimate_parasitics -placement
 set taps [tree_taps]
 set row_buffers [lmap inst $macros {if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue; set inst}]
+# Each starts on the nearest net, so that the chain's own delay is measured on a short
+# wire before the choice.
+set first_taps [dict create]
 foreach inst $row_buffers {
-  [$inst findITerm clk] connect [lindex $taps 0 0]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set nearest [lindex [lsort -real -index 0 [lmap tap $taps {
+    lassign $tap net late early tap_x tap_y
+    list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap}]] 0 1]
+  dict set first_taps [$inst getName] $nearest
+  [$inst findITerm clk] connect [lindex $nearest 0]
 }
 estimate_parasitics -placement
 foreach inst $row_buffers {
@@ -470,19 +575,19 @@ foreach inst $row_buffers {
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin $inst clk] \
     -location "[expr {$x / double($micron) + $side}] [expr {$y / double($micron)}]" \
     -buffer_name clkbuf_${label}_pin -net_name ${label}_clk
-  lassign [[[lindex $taps 0 0] getFirstOutput] getAvgXY] found tap_x tap_y
+  set tap_x [lindex [dict get $first_taps [$inst getName]] 3]
+  set tap_y [lindex [dict get $first_taps [$inst getName]] 4]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [timer_pin [clock_driver $sink] A] \
     -location "[expr {$tap_x / double($micron)}] [expr {$tap_y / double($micron)}]" \
     -buffer_name clkbuf_${label}_tap -net_name ${label}_clk_trunk
 }
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
-  foreach inst $macros {
-    set sink [$inst findITerm [dict get $macro_pins [$inst getName]]]
-    lassign [macro_target $inst] side target
-    set sink_pin [timer_pin $inst [dict get $macro_pins [$inst getName]]]
-    if {abs([get_property $sink_pin arrival_${side}_rise] - $target) < 5} continue
-    retap $sink $taps $target $side
+  foreach inst $row_buffers {
+    set sink [$inst findITerm clk]
+    set target [expr {[mean_arrival [dict get $neighbours [$inst getName]] min] - 40.0}]
+    if {abs([get_property [timer_pin $inst clk] arrival_min_rise] - $target) < 5} continue
+    retap $sink $taps $target
   }
 }
 estimate_parasitics -placement
@@ -597,6 +702,17 @@ set spread [lsort -real $spread]
 puts [format "cts: %d port registers, %d moved to other tree nets, %d gated left off the mean; %.1f to %.1f ps about the mean at SS" \
   [llength $port_pins] $moved $gated [lindex $spread 0] [lindex $spread end]]
 
+# The trunk, the taps' delay and the partitions' feeds are kept out of repair, whose
+# rebuffering would undo the balance.
+set held 0
+foreach net [$block getNets] {
+  if {[regexp {^(core_clk_trunk_|core_clk_group|core_clk_feed|clkbuf_u_search)} [$net getName]]} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held trunk, delay and feed nets held"
+
 detailed_placement
 write_db build/tcm_top/4_1_tree.odb
 
@@ -611,9 +727,9 @@ estimate_parasitics -placement
 report_corner_slack
 repair_design
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-# The partitions' registers are clocked up to 50 ps after the top's at FF (see the chain
-# above), so every path into a partition needs hold delay. That took more than the
-# resizer's default of 20% new buffers.
+# The partitions' registers are clocked 10 to 20 ps after the top's at FF (see the
+# partition delay above), so every path into a partition needs hold delay. That took more
+# than the resizer's default of 20% new buffers.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 detailed_placement

@@ -56,11 +56,12 @@ if {$partition_lib ne ""} {
 # The synchronizer's second stage closes pix_in_ready on the west edge and res_out_valid
 # on the east edge, each due 400 to 450 ps into the cycle. The partitions' row leaves
 # room for repeaters only in the strips, so both stages are fixed in the south strip
-# halfway between those pins for global placement, and legalized with the rest
+# between those pins for global placement, and legalized with the rest
 # afterwards. Left free, the placer pulls them towards the reset stages' copies.
 set partition_bottom [[[$block findInst u_search0] getBBox] yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set y [expr {round(($partition_bottom + [[$block getCoreArea] yMin]) / 2 / $row_height) * $row_height}]
+set strip_y [expr {round(($partition_bottom + [[$block getCoreArea] yMin]) / 2 / $row_height) * $row_height}]
+set y $strip_y
 set west_x [[$block getDieArea] xMin]
 set east_x [[$block getDieArea] xMax]
 foreach bterm [$block getBTerms] {
@@ -70,7 +71,9 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getName] eq "res_out_valid"} { set east_x [$box xMin] }
   }
 }
-set x [expr {($west_x + $east_x) / 2}]
+# pix_in_ready's output budget is 50 ps tighter than res_out_valid's, so the point lies
+# 50 um west of the middle, about 25 ps of repeated wire.
+set x [expr {($west_x + $east_x) / 2 - 50 * $micron}]
 set synchronizer {}
 foreach name {u_core_rst_sync.first_n$_DFF_P_ u_core_rst_sync.reset_n$_DFF_P_} {
   set inst [$block findInst $name]
@@ -146,18 +149,17 @@ dict for {inst points} $close_points {
 puts "place: [llength $close_gates] port close gates fixed beside their pins: [join [lmap inst $close_gates {$inst getName}]]"
 
 # PIXEL VALID REGISTERS
-# Each partition's pix_valid register starts just below the partition's pin. The path
-# into the partition's staging gates leaves the top about 350 ps, so the wire across the
-# south strip belongs on the grant side of the register. The registers that sample
-# pix_ready stay free: placed under the partitions, they put the strip on the grant's
-# side (-110 ps at placement). Legalized with the rest afterwards.
+# Each partition's pix_valid register starts in the south strip just below the
+# partition's pin. The path into the partition's staging gates leaves the top about
+# 350 ps, so the wire across the strip belongs on the grant's side of the register.
+# Legalized with the rest afterwards.
 set handshake {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {![regexp {^u_dist\.pix_valid\[([0-3])\]} $name -> index]} continue
   set pin [[$block findInst u_search$index] findITerm pix_valid]
   lassign [$pin getAvgXY] found pin_x pin_y
-  $inst setLocation [expr {round($pin_x / double($row_height)) * $row_height}] [expr {$y - $row_height}]
+  $inst setLocation [expr {round($pin_x / double($row_height)) * $row_height}] [expr {$strip_y - $row_height}]
   $inst setPlacementStatus FIRM
   lappend handshake $inst
 }
@@ -165,9 +167,37 @@ if {[llength $handshake] != 4} {
   error "place: expected 4 pix_valid registers, found [llength $handshake]"
 }
 
+# DISTRIBUTOR CONTROL
+# The skid buffers' count and ready, the registered copies of the partitions' pix_ready,
+# the offer counters and the frame start checks start in a column of the west strip at
+# the height of the pixel input pins, beside the skid buffers and the grant that they
+# steer. Left free, they went to the north strip in run 031, and pix_ready crossed the
+# partitions on M7 into its copy there (-206 ps). The copies' frame state stays free:
+# its logic is shared with the scheduler's and the row buffers' paths.
+set control_pattern {^u_dist\.(g_skid\[[0-3]\]\.u_skid\.(count|ready)|ready_seen|offer_wait|decided|discarding|synced|round_robin|pick_|check_fire)}
+set input_box [[lindex [[$block findBTerm pix_in_valid] getBPins] 0] getBBox]
+set control_x [expr {round(([[$block getCoreArea] xMin] + [[[$block findInst u_search0] getBBox] xMin]) / 2.0)}]
+set control_y [expr {round([$input_box yMin] / double($row_height)) * $row_height}]
+set control {}
+foreach inst [$block getInsts] {
+  if {![regexp $control_pattern [string map {\\ {}} [$inst getName]]]} continue
+  lappend control $inst
+}
+set rows_used [expr {int(ceil([llength $control] / 4.0))}]
+set index 0
+foreach inst $control {
+  set row [expr {$index / 4 - $rows_used / 2}]
+  set column [expr {$index % 4 - 2}]
+  $inst setLocation [expr {$control_x + $column * round(1.5 * $micron)}] [expr {$control_y + $row * $row_height}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "place: %d distributor control registers start at %.2f %.2f um" [llength $control] \
+  [expr {$control_x / double($micron)}] [expr {$control_y / double($micron)}]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6
-foreach inst [concat $synchronizer $root_mux $close_gates $handshake] {
+foreach inst [concat $synchronizer $root_mux $close_gates $handshake $control] {
   $inst setPlacementStatus PLACED
 }
 
