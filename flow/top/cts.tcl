@@ -187,6 +187,12 @@ for {set channel 0} {$channel < [llength $partitions] - 1} {incr channel} {
 }
 puts "cts: core_clk trunk of [llength $trunk_buffers] repeaters and [llength $tap_buffers] taps"
 
+# The tree builder's wire repair put a buffer on each riser and legalized it 90 um away in
+# the west or east strip (run 032 trial), so the trunk is held from here on.
+foreach buffer $trunk_buffers {
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+}
+
 # SINKS ON THE TAPS
 set taps_at [lmap tap $tap_buffers {list $tap {*}[lrange [[$tap findITerm A] getAvgXY] 1 2]}]
 set sinks 0
