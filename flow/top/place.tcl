@@ -169,12 +169,17 @@ if {[llength $handshake] != 4} {
 
 # DISTRIBUTOR CONTROL
 # The skid buffers' count and ready, the registered copies of the partitions' pix_ready,
-# the offer counters and the frame start checks start in a column of the west strip at
-# the height of the pixel input pins, beside the skid buffers and the grant that they
-# steer. Left free, they went to the north strip in run 031, and pix_ready crossed the
-# partitions on M7 into its copy there (-206 ps). The copies' frame state stays free:
-# its logic is shared with the scheduler's and the row buffers' paths.
-set control_pattern {^u_dist\.(g_skid\[[0-3]\]\.u_skid\.(count|ready)|ready_seen|offer_wait|decided|discarding|synced|round_robin|pick_|check_fire)}
+# the offer counters, the frame start checks, the configuration stage and the
+# distributor's reset stage start in a column of the west strip at the height of the
+# pixel input pins, beside the skid buffers and the grant that they steer. Left free,
+# they went to the north strip in run 031, and pix_ready crossed the partitions on M7
+# into its copy there (-206 ps). With the reset stage free, run 033 put it in the east
+# strip, and its path into the frame counter's gate enable crossed the die twice (-541
+# ps at placement), and the configuration stage free went east beside the register port
+# (-185 ps into the frame state). The frame state and the counter stay free: their logic
+# is shared with the scheduler's, the row buffers' and the register port's paths, and
+# seeded in the west the counter's own increment was pulled east (-293 ps).
+set control_pattern {^u_dist\.(g_skid\[[0-3]\]\.u_skid\.(count|ready)|ready_seen|offer_wait|decided|discarding|synced|round_robin|pick_|check_fire|config_)|^u_dist_reset\.}
 set input_box [[lindex [[$block findBTerm pix_in_valid] getBPins] 0] getBBox]
 set control_x [expr {round(([[$block getCoreArea] xMin] + [[[$block findInst u_search0] getBBox] xMin]) / 2.0)}]
 set control_y [expr {round([$input_box yMin] / double($row_height)) * $row_height}]
