@@ -187,30 +187,59 @@ for {set channel 0} {$channel < [llength $partitions] - 1} {incr channel} {
 }
 puts "cts: core_clk trunk of [llength $trunk_buffers] repeaters and [llength $tap_buffers] taps"
 
-# The tree builder's wire repair put a buffer on each riser and legalized it 90 um away in
-# the west or east strip (run 032 trial), so the trunk is held from here on.
-foreach buffer $trunk_buffers {
-  [[$buffer findITerm Y] getNet] setDoNotTouch 1
+# CTRL_CLK TRUNK
+# ctrl_clk clocks the register port in the east strip and its synchronizer beside the
+# root muxes. Its trunk runs from its root mux along the south strip and up the east
+# strip, 5 um east of the core_clk trunk, to the register port's height. Left to the tree
+# builder, the mux was copied into the east strip and its clock inputs ran 280 um from
+# the pins unbuffered (run 032 trial).
+set ctrl_mux [$block findInst u_ctrl_clk_mux]
+set ctrl_net [[$ctrl_mux findITerm Y] getNet]
+lassign [[$ctrl_mux findITerm Y] getAvgXY] found ctrl_x ctrl_y
+set east_sinks [lmap iterm [$ctrl_net getITerms] {
+  if {![$iterm isInputSignal] || [lindex [$iterm getAvgXY] 1] < $row_right} continue
+  lindex [$iterm getAvgXY] 2}]
+if {[llength $east_sinks] == 0} { error "cts: no ctrl_clk register in the east strip" }
+set ctrl_top [expr {[tcl::mathop::+ {*}$east_sinks] / [llength $east_sinks]}]
+set ctrl_root_buffer [place_buffer BUFx24_ASAP7_75t_L ctrl_clk_trunk_root $ctrl_x [expr {$ctrl_y + $row_height}] $ctrl_net]
+set ctrl_buffers [list $ctrl_root_buffer]
+set ctrl_taps {}
+set input [[$ctrl_root_buffer findITerm Y] getNet]
+set index 0
+foreach point [stations [list [list $ctrl_x $south_y] [list [expr {$east_x + 5 * $micron}] $south_y] \
+                          [list [expr {$east_x + 5 * $micron}] $ctrl_top]] $pitch] {
+  lassign $point x y
+  lappend ctrl_taps [place_buffer BUFx12_ASAP7_75t_L ctrl_clk_tap_$index $x [expr {$y + $row_height}] $input]
+  set repeater [place_buffer BUFx24_ASAP7_75t_L ctrl_clk_trunk_$index $x $y $input]
+  lappend ctrl_buffers $repeater
+  set input [[$repeater findITerm Y] getNet]
+  incr index
 }
+puts "cts: ctrl_clk trunk of [llength $ctrl_buffers] repeaters and [llength $ctrl_taps] taps, up to [format %.1f [expr {$ctrl_top / double($micron)}]] um"
+
 
 # SINKS ON THE TAPS
-set taps_at [lmap tap $tap_buffers {list $tap {*}[lrange [[$tap findITerm A] getAvgXY] 1 2]}]
-set sinks 0
-foreach iterm [$root_net getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || $inst in $trunk_buffers || $inst in $tap_buffers} continue
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  foreach tap $taps_at {
-    lassign $tap buffer tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
+proc hang_on_taps {net taps own} {
+  set taps_at [lmap tap $taps {list $tap {*}[lrange [[$tap findITerm A] getAvgXY] 1 2]}]
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst in $own} continue
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach tap $taps_at {
+      lassign $tap buffer tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
+    }
+    $iterm disconnect
+    $iterm connect [[[lindex $best 1] findITerm Y] getNet]
+    incr sinks
   }
-  $iterm disconnect
-  $iterm connect [[[lindex $best 1] findITerm Y] getNet]
-  incr sinks
+  return $sinks
 }
-puts "cts: $sinks core_clk sinks hung on the taps"
+puts "cts: [hang_on_taps $root_net $tap_buffers [concat $trunk_buffers $tap_buffers]] core_clk sinks hung on the taps"
+puts "cts: [hang_on_taps $ctrl_net $ctrl_taps [concat $ctrl_buffers $ctrl_taps]] ctrl_clk sinks hung on the taps"
 
 # PARTITION FEEDS
 # Each partition's pin is fed from the root along the south strip, with a repeater every
@@ -236,7 +265,7 @@ foreach inst $partitions {
 }
 
 # CLOCK TREES
-# Below each tap and each clock gate, and from the ctrl_clk root mux. The tree builder
+# Below each tap and each clock gate. The tree builder
 # balances gated against ungated branches with delay buffers from its own estimate; in
 # run 020 that left groups 300 ps apart once routed, so its delay buffers are left out
 # and the groups are balanced below from measured arrivals.
@@ -246,9 +275,14 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-lappend tree_nets [[[[$block findInst u_ctrl_clk_mux] findITerm Y] getNet] getName]
+foreach tap $ctrl_taps {
+  lappend tree_nets [[[$tap findITerm Y] getNet] getName]
+}
+# The tree builder's wire repair (-repair_clock_nets) is left out: it put a buffer on each
+# riser and legalized it 90 um away in the west or east strip (run 032 trial), and held
+# nets stop the tree builder (ODB-0373). The trees below the taps have buffers every 50 um.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -distance_between_buffers 50 -repair_clock_nets -delay_buffer_derate 0
+  -sink_clustering_enable -distance_between_buffers 50 -delay_buffer_derate 0
 
 # Some of the gates that the tree builder copies come without a clock (run 032 trial:
 # two copies of u_dist's capture gates with CLK open). Each such copy takes the clock of
@@ -275,7 +309,7 @@ foreach inst [$block getInsts] {
 if {[llength $bare_nets]} {
   puts "cts: second pass for [llength $bare_nets] gate nets without a tree: $bare_nets"
   clock_tree_synthesis -clk_nets [join $bare_nets " "] -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -distance_between_buffers 50 -repair_clock_nets -delay_buffer_derate 0
+    -sink_clustering_enable -distance_between_buffers 50 -delay_buffer_derate 0
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -283,8 +317,8 @@ report_register_latency
 
 # GROUP BALANCE
 # Registers are grouped by the cell that their clock passes last before the tree below
-# it: a clock gate, or for ungated registers the buffer below a tap or below the ctrl_clk
-# root mux. Delay then goes in front of that cell, where it moves no other group. Each group
+# it: a clock gate, or for ungated registers the buffer below a tap. Delay then goes in
+# front of that cell, where it moves no other group. Each group
 # whose mean arrival at SS lies more than half a step before the target gets buffers in
 # front of that cell, counted from the measured step, and the measurement is repeated.
 # The core_clk target is the latest group, or the partitions' pins plus their insertion
@@ -299,7 +333,7 @@ proc group_root {pin} {
     if {$driver eq ""} { return "" }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} { return [list $driver CLK] }
-    if {[string match core_clk_tap_* [$driver getName]] || [string match AO22* $master]} {
+    if {[regexp {^(core|ctrl)_clk_tap_} [$driver getName]] || [string match AO22* $master]} {
       return [list $below [expr {$below eq $inst ? "CLK" : "A"}]]
     }
     set below $driver
@@ -360,8 +394,9 @@ report_register_latency
 # PARTITION DELAY
 # Each partition's pin must be clocked its insertion delay ahead of the top's registers.
 # The feed's buffers gain about 1.9 times as much delay from FF to SS as the partition's
-# tree does (1.57), so no length matches both corners. Buffers go one at a time behind
-# the feed's first buffer while they bring the sum of the two corners' misses down.
+# tree does (1.57), so no length matches both corners. Buffers go one at a time in front
+# of the feed's first buffer while they bring the sum of the two corners' misses down.
+# Behind it, a buffer drove the feed's 100 um wire and gave 52 ps a step (run 032 trial).
 set core_registers [register_clock_pins core_clk]
 proc partition_miss {pin} {
   global core_registers slow_delay fast_delay
@@ -379,10 +414,7 @@ foreach inst $partitions {
   while {$added < 40} {
     lassign [partition_miss $pin] slow fast
     if {abs($slow - $slow_step) + abs($fast - $fast_step) >= abs($slow) + abs($fast)} break
-    set loads [lmap iterm [[[$head findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      timer_pin [$iterm getInst] [[$iterm getMTerm] getName]}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [timer_pin $head A] \
       -location "[expr {$x / double($micron)}] [expr {$y / double($micron) - 1.0}]" \
       -buffer_name core_clk_feed_buffer -net_name core_clk_feed
     estimate_parasitics -placement
@@ -712,7 +744,7 @@ puts [format "cts: %d port registers, %d moved to other tree nets, %d gated left
 # rebuffering would undo the balance.
 set held 0
 foreach net [$block getNets] {
-  if {[regexp {^(core_clk_trunk_|core_clk_group|core_clk_feed|clkbuf_u_search)} [$net getName]]} {
+  if {[regexp {^(core_clk_trunk_|ctrl_clk_trunk_|core_clk_group|ctrl_clk_group|core_clk_feed|clkbuf_u_search)} [$net getName]]} {
     $net setDoNotTouch 1
     incr held
   }
