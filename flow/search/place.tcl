@@ -21,11 +21,7 @@ stitch_scan_chains 8 build/tcm_search/scan_chains.txt
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports
-# A select of the aligner's byte shift came out on one BUFx10 with 116 loads, whose slew
-# the global-route estimate put under the limit and extraction 13 ps over at FF (run 032).
-# No net keeps more than 32 loads.
-set_max_fanout 32 [current_design]
-repair_design -slew_margin 10
+repair_design
 detailed_placement
 check_placement -verbose
 global_connect

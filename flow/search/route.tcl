@@ -24,9 +24,7 @@ set ::clock_tree_built 1
 read_sdc constraints/tcm_search.func.sdc
 report_corner_slack
 # Extraction read 0.331 ns at FF on the loads of a 108-load buffer that this estimate put
-# just under the 0.32 ns limit (run 031), so slew is repaired with a margin of 10%, and
-# fanout is held to 32 as in placement.
-set_max_fanout 32 [current_design]
+# just under the 0.32 ns limit (run 031), so slew is repaired with a margin of 10%.
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 # Extraction after detailed routing read hold at FF 12 ps below this estimate on scan
