@@ -280,17 +280,33 @@ gives the SRAM inputs hold margin (the macros need 50 ps) and the read path
 more time. In the signed-off partition the registers' clock arrives at
 374 ps at SS and 227 ps at FF on average, with 72 ps of skew at SS.
 
-The top's tree is built the same way, but without the tree builder's own
-delay buffers, whose estimate left ungated registers up to 300 ps after
-gated ones. The top's registers are grouped by the clock gate that they sit
-behind, or for ungated registers by the tree buffer next to a root mux, and
-each group is delayed until its mean arrival at SS matches the latest
-group's. Each partition's pin is fed from the root mux in the south strip,
-along the strip with a repeater every 60 um, and is clocked the partition's
-own insertion delay (399 ps at SS) ahead of the top's registers, so that
-registers on both sides of the boundary are clocked together. The row
-buffers are clocked about 40 ps ahead of their registers at FF, and the
-reset synchronizer's second stage about 40 ps ahead of the registers' mean.
+The top's registers lie in a ring of strips round the partitions, and over a
+partition the top has only M7, where no buffer can stand. Its ``core_clk``
+tree therefore has a trunk of its own:
+
+- A BUFx24 beside the root mux drives two chains of BUFx24 repeaters, one
+  every 100 um, west and east along the south strip and up the west and
+  east strips. Each repeater's input also feeds a BUFx12 tap.
+- The north strip is reached through the three channels between the
+  partitions. In each channel one wire runs from a BUFx24 in the south
+  strip to a tap in the north strip.
+- Every register and clock gate is hung on its nearest tap, and the tree
+  builder only builds the trees below the taps and the gates.
+- The registers are grouped by the clock gate that they sit behind, or for
+  ungated registers by the buffer below their tap. Each group is delayed in
+  front of that cell until its mean arrival at SS matches the latest
+  group's, or the partitions' pins plus their insertion delay where that is
+  later.
+
+Each partition's pin is fed from the root along the south strip, through a
+BUFx16f every 100 um and a BUFx12 below the pin, with delay in front of the
+feed until the pin is clocked the partition's own insertion delay (397 ps
+at SS) ahead of the top's registers. Registers on both sides of the
+boundary are then clocked together. The row buffers are clocked about 40 ps
+ahead of their registers at FF, and the reset synchronizer's second stage
+about 40 ps ahead of the registers' mean. The ``ctrl_clk`` tree is built by
+the tree builder from its root mux, and delayed behind the mux until the
+registers on the crossing paths are clocked together at SS.
 
 Each reset passes a two-stage synchronizer (``reset_sync``) that takes both
 edges to its clock, so no reset reaches logic or a port asynchronously. The

@@ -54,3 +54,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 031,2026-12-24,6e78eb0,tcm_top,clock tree,-168.64,-2350.01,3.48,,,,,009_partition_pass_and_top_tree.rst
 031,2026-12-24,6e78eb0,tcm_top,global route,-169.00,-2987.85,-28.45,0,,,,009_partition_pass_and_top_tree.rst
 031,2026-12-24,6e78eb0,tcm_top,detailed route,-206.22,-3735.40,-35.31,,0,,,009_partition_pass_and_top_tree.rst
+032,2026-12-24,7953102,tcm_search,global route,-9.62,-13.59,14.63,,,,,010_top_trunk.rst
+032,2026-12-24,7953102,tcm_search,detailed route,-68.37,-1783.32,1.63,,,,,010_top_trunk.rst
+032,2026-12-24,7953102,tcm_search,sign-off,10.31,0,1.63,,0,6111,42353,010_top_trunk.rst
+033,2026-12-24,658775c,tcm_top,placement,-541.21,-6719.70,40.40,,,,,010_top_trunk.rst
+034,2026-12-24,7fc7e4f,tcm_search,global route,-22.18,-97.87,13.77,,,,,010_top_trunk.rst
+034,2026-12-24,7fc7e4f,tcm_search,detailed route,-21.27,-44.51,8.07,,,,,010_top_trunk.rst
+035,2026-12-24,d22aea6,tcm_top,placement,-32.05,-91.88,39.94,,,,,010_top_trunk.rst
+035,2026-12-24,d22aea6,tcm_top,clock tree,-21.78,-59.26,4.98,,,,,010_top_trunk.rst
+035,2026-12-24,d22aea6,tcm_top,global route,-44.32,-300.99,6.77,0,,,,010_top_trunk.rst
