@@ -126,3 +126,73 @@ Known weakness: the risers are estimated as M5 (19 ohm/um) and will be
 routed on M5 or M7 (12.5 ohm/um), so the north groups can come out early by
 up to about 50 ps after routing. Repair at global route sees the routed
 layers, the balance does not.
+
+Top build (run 035)
+-------------------
+
+Run 035 built the top at d22aea6 on run 032's partition views (partition
+scripts of 6e68c65, which equal 7953102's)::
+
+    3_place    worst slack max -32.05   tns max -91.88   (ideal clocks)
+    4_cts      slack slow setup: worst -21.78 ps, total negative -59.26 ps; 2873 hold buffers
+    5_1_grt    slack slow setup: worst -44.32 ps   slack fast hold: worst 6.77 ps; 0 overflow
+    5_2_route  [INFO DRT-0199]   Number of violations = 0.
+    6_final    slack slow setup: worst -76.30 ps, total negative -7479.19 ps
+               slack fast hold: worst -8.20 ps, total negative -38.29 ps
+               latency core_clk late: 3503 registers, 563.5 to 688.6 ps, mean 619.7 ps, skew 125.0 ps
+
+The stages took 3.4, 2.9, 6.9 and 36 minutes (placement, tree, global and
+detailed route). After extraction the skew rose from 50 ps to 125 ps: the
+predictor's registers behind the channel risers are clocked about 115 ps
+before the mean (``u_pred.g_part[3].columns`` at 505 ps), as the estimate
+of the risers as M5 wires predicted. Most of the 235 setup misses run from
+a partition's ``mv_valid`` into those registers.
+
+``signoff run`` gave SIGNOFF OPEN with 25 checks passing (bench 17 of 17,
+coverage 99.9% and 98.9%, mutants 29 of 30 and 18 of 20, gatesim, equiv,
+rtl, crossings, LVS, DRC with 258 rules, routing, grid, IR VDD 1.18% and
+VSS 1.34%, power 242 mW) and five open::
+
+    setup/func/SS   -0.076297 ns, u_search3/mv_valid to u_pred.g_part[3].columns[6]$_SDFF_PN0_/D; 235 of 8531 endpoints miss, by 7.479 ns in all
+    hold/func/FF    -0.008203 ns, u_pred.pending_copy[0]$_SDFFE_PN0P_/QN to u_dist.copy_seen[5]$_SDFFE_PN0P_/SI; 17 of 8529 endpoints miss
+    hold/shift/SS   -0.048597 ns, scan_en to g_search_reset[2].u_stage.reset_n$_DFF_P_/SE; 3 of 12174 endpoints miss
+    slew/func/TT    99.112 ps (at most 60), u_pred.write_last$_DFF_P_/CLK; 2 of 3602 pins over
+    slew/func/SS    48 pins over; worst place4583/Y 0.391 ns (at most 0.32)
+    levels          the partition's report says SIGNOFF OPEN
+    record          no top row yet
+
+Against run 031:
+
+============================  ===========  ===========
+figure                        run 031      run 035
+============================  ===========  ===========
+setup at SS                   -206 ps      -76 ps
+setup TNS                     -3.63 ns     -7.48 ns
+hold at SS and FF (func)      -35, -11 ps  -4, -8 ps
+hold in shift mode            -243 ps      -49 ps
+port skew at SS               65 ps        45.2 ps
+clock slew at TT              143 ps       99 ps
+worst signal slew             0.82 ns      0.39 ns
+hold buffers at the tree      3,687        2,873
+placed cells                  21,134       20,056
+============================  ===========  ===========
+
+The own scripts on run 035: reset-sim, scan shift through the top's eight
+chains, the floorplan check, the SLVT check, the gated share (94.15% and
+93.78%) and the IR sum (VDD 1.64%, VSS 1.86%) pass, each also failing on
+its bad input. The gated-share bad case had stopped on the top's held
+delay nets (ODB-0373), so it now clears the mark on the net that it
+rewires. Flat timing fails::
+
+    func  SS search_to_pred      setup   -49.2 ps  hold    98.8 ps  FAIL
+    func  SS broadcast_to_search setup    71.0 ps  hold   169.4 ps  pass
+    func  SS search_to_fmt       setup   168.8 ps  hold    98.2 ps  pass
+    func  SS prediction_loop     at least 6 cycles, limit 7  pass
+    func  FF all                 hold    -18.5 ps  FAIL
+    shift SS all                 hold    -62.3 ps  FAIL
+
+Not done here: the hand-off views of run 035 (``make handoff``), the
+partition's slew fix, and a rebalance of the taps on routed parasitics,
+which the riser estimate calls for. The trunk's balance should be measured
+again after global route, where the risers' layers are known, and the
+early groups delayed there.

@@ -63,3 +63,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 035,2026-12-24,d22aea6,tcm_top,placement,-32.05,-91.88,39.94,,,,,010_top_trunk.rst
 035,2026-12-24,d22aea6,tcm_top,clock tree,-21.78,-59.26,4.98,,,,,010_top_trunk.rst
 035,2026-12-24,d22aea6,tcm_top,global route,-44.32,-300.99,6.77,0,,,,010_top_trunk.rst
+035,2026-12-24,d22aea6,tcm_top,detailed route,-76.30,-7479.19,-8.20,,0,,,010_top_trunk.rst
+035,2026-12-24,d22aea6,tcm_top,sign-off,-76.30,-7479.19,-8.20,,0,2983,20056,010_top_trunk.rst

@@ -4,6 +4,8 @@ foreach gate [[ord::get_db_block] getInsts] {
   if {![regexp {^(clone_[0-9]+_)?u_(sad|dist)\.} [$gate getName]]} continue
   set gated_net [[$gate findITerm GCLK] getNet]
   set clock_net [[$gate findITerm CLK] getNet]
+  # The top's flow holds the nets of its balance delay.
+  $clock_net setDoNotTouch 0
   foreach load [$gated_net getITerms] {
     if {[$load getInst] eq $gate} continue
     $load disconnect
