@@ -1,7 +1,7 @@
 source flow/top/corners.tcl
-read_db build/tcm_top/5_2_route.odb
+read_db $::env(TOP_EXTRACT_DB)
 
-# Extraction drops the router's patches from the database in memory, so the trim that
+# Extraction drops the router's patches from the database in memory, so the stage that
 # follows reads this SPEF in a session of its own.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/tcm_top/5_2_route.spef
+write_spef $::env(TOP_EXTRACT_SPEF)

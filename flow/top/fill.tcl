@@ -1,4 +1,4 @@
-read_db build/tcm_top/5_2_trim.odb
+read_db build/tcm_top/5_2_touchup.odb
 set reports build/tcm_top/reports
 
 # ANTENNAS

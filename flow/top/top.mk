@@ -94,12 +94,24 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/top/detail_route.tcl
 	$(call top_stage,5_2_route,flow/top/detail_route.tcl,,8)
 
 $(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb flow/top/extract.tcl
-	$(call top_stage,5_2_extract,flow/top/extract.tcl)
+	$(call top_stage,5_2_extract,flow/top/extract.tcl,TOP_EXTRACT_DB=$< TOP_EXTRACT_SPEF=$@)
 
 $(TOP_BUILD)/5_2_trim.odb: $(TOP_BUILD)/5_2_route.spef flow/top/trim.tcl flow/top/clock_groups.tcl flow/top/corners.tcl $(TOP_SDC)
 	$(call top_stage,5_2_trim,flow/top/trim.tcl)
 
-$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_trim.odb flow/top/fill.tcl
+$(TOP_BUILD)/5_2_repair.odb: $(TOP_BUILD)/5_2_trim.odb flow/top/repair.tcl flow/top/corners.tcl $(TOP_SDC)
+	$(call top_stage,5_2_repair,flow/top/repair.tcl)
+
+$(TOP_BUILD)/5_2_reroute.odb: $(TOP_BUILD)/5_2_repair.odb flow/top/reroute.tcl
+	$(call top_stage,5_2_reroute,flow/top/reroute.tcl,TOP_LOG=$(TOP_BUILD)/logs/5_2_reroute.log,8)
+
+$(TOP_BUILD)/5_2_reroute.spef: $(TOP_BUILD)/5_2_reroute.odb flow/top/extract.tcl
+	$(call top_stage,5_2_reextract,flow/top/extract.tcl,TOP_EXTRACT_DB=$< TOP_EXTRACT_SPEF=$@)
+
+$(TOP_BUILD)/5_2_touchup.odb: $(TOP_BUILD)/5_2_reroute.spef flow/top/touchup.tcl flow/top/corners.tcl $(TOP_SDC)
+	$(call top_stage,5_2_touchup,flow/top/touchup.tcl)
+
+$(TOP_BUILD)/5_3_fill.odb: $(TOP_BUILD)/5_2_touchup.odb flow/top/fill.tcl
 	$(call top_stage,5_3_fill,flow/top/fill.tcl)
 
 # FINAL DATABASE, NETLIST, SPEF AND GDS
