@@ -160,7 +160,8 @@ These checks cover what the sign-off tool does not.
   without their specify blocks. The check must also fail on a run with no
   register port reset and on an RTL copy with one ready flop left out of its
   reset.
-- ``make scan-search`` and ``make scan-top``: the placed netlist of each level,
+- ``make scan-search`` and ``make scan-top``: the placed netlist of each level
+  (``make scan-eco``: the ECO levels' final netlists, with their hold buffers),
   with cell models made from the kit's Liberty and a hand-written ICG model,
   shifts a random pattern through every chain. Each ``scan_out`` must return
   it after exactly the chain length with the inversion the stitching report
@@ -171,7 +172,12 @@ These checks cover what the sign-off tool does not.
 - ``make flat-timing``: both levels' netlists linked flat in OpenSTA, one
   session per mode and corner, with the top's SDC, and the crossing groups
   (partition to predictor, predictor to partition, broadcast to partition,
-  partition to formatter) reported apart. It fails on any negative slack or on
+  partition to formatter) reported apart, next to the worst path between
+  registers and memories anywhere in the hierarchy. The port budgets are set
+  against the mean clock arrival of the top's own registers, and linked flat
+  that mean would take in the partitions' registers as well, so paths that
+  begin or end at a port are left to sign-off at each level. It fails on any
+  negative slack or on
   a group that matches no path, and must also fail on a 300 ps clock and on a
   netlist with a partition left unlinked. It also counts the register stages
   of the prediction loop (6 on the shortest chains, against the limit of 7).

@@ -179,10 +179,18 @@ proc worst_slack_of {name side options} {
   return $worst
 }
 
+# The port budgets are set against the mean clock arrival of the top's own registers, and
+# sign-off judges them at each level. Flat, that mean takes in the partitions' registers
+# too, which come about 220 ps earlier at SS, and moves every port's reference (run 040: FF
+# hold on pix_in_data 25 ps short against a reference inside u_search0). So the paths that
+# begin or end at a port are left out here, and every other path of the hierarchy stays.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
 set rows {}
 set failed 0
 foreach {name options} {
-  all {}
+  internal {}
   search_to_pred {-from search -to pred}
   pred_to_search {-from pred -to search}
   broadcast_to_search {-from broadcast -to search}
