@@ -101,8 +101,7 @@ own-checks:
 	$(MAKE) flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
 	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
-# The ECO hierarchy has no scan shift run of its own yet: the ECO changes no flop or chain.
-OWN_CHECKS_ECO = vt-check-eco gating-check-eco ir-sum-eco flat-timing-eco
+OWN_CHECKS_ECO = vt-check-eco gating-check-eco ir-sum-eco scan-eco flat-timing-eco
 
 own-checks-eco:
 	failed=""; \

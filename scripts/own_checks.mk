@@ -82,3 +82,13 @@ gating-check-eco:
 ir-sum-eco:
 	$(MAKE) ir-sum IR_SEARCH_REPORT=build/signoff/tcm_search_eco/report.json \
 	  IR_TOP_REPORT=build/signoff/tcm_top_eco/report.json IR_OUT=build/own_checks/ir_sum_eco
+
+# The ECO hierarchy's scan chains are shifted through its final netlists, with their hold
+# buffers and swapped cells. The ECO keeps every flop and chain, so the chain lists are
+# the frozen levels'.
+.PHONY: scan-eco
+
+scan-eco: scripts/scan_shift.py $(ECO_SEARCH_DB) $(ECO_TOP_DB)
+	python3 scripts/scan_shift.py search --database $(ECO_SEARCH_DB) --out build/own_checks/scan_eco/search
+	python3 scripts/scan_shift.py top --database $(ECO_TOP_DB) --partition-database $(ECO_SEARCH_DB) \
+	  --out build/own_checks/scan_eco/top

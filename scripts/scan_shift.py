@@ -176,7 +176,7 @@ def cell_models(out, masters):
     for master in sorted(masters - defined):
         if master.startswith("ICG"):
             extra.append(ICG_MODEL.format(name=master))
-        elif master.startswith("TAPCELL"):
+        elif master.startswith(("TAPCELL", "FILLER")):
             extra.append(f"module {master} ();\nendmodule\n")
         elif master in OWN_MACROS:
             sources.append(OWN_MACROS[master])
@@ -302,6 +302,8 @@ def main():
     parser.add_argument("--out", type=Path)
     parser.add_argument("--recipe", type=Path)
     parser.add_argument("--expect-fail", action="store_true")
+    parser.add_argument("--database", type=Path, help="layout to simulate, the placed one by default")
+    parser.add_argument("--partition-database", type=Path, help="layout that gives the partition's ports")
     options = parser.parse_args()
 
     start = time.time()
@@ -313,13 +315,13 @@ def main():
 
     chains = read_chains(build / "scan_chains.txt")
     netlist = out / f"{level['top']}.v"
-    write_netlist(build / "3_place.odb", netlist, out)
+    write_netlist((options.database or build / "3_place.odb").resolve(), netlist, out)
     edited = apply_recipe(options.recipe, netlist, chains) if options.recipe else []
     sources = [netlist]
     netlist_text = netlist.read_text()
     if "tcm_search" in set(re.findall(r"^ (\w+) ", netlist_text, re.M)):
         partition = out / "tcm_search_ports.v"
-        write_netlist(ROOT / "build/tcm_search/3_place.odb", partition, out)
+        write_netlist((options.partition_database or ROOT / "build/tcm_search/3_place.odb").resolve(), partition, out)
         stub = module_ports(partition.read_text(), "tcm_search")
         partition.write_text("module tcm_search (" + ", ".join(name for _, _, name in stub) + ");\n"
                              + "".join(f"  {direction} {width} {name};\n" for direction, width, name in stub)
