@@ -8,11 +8,15 @@ ECO_SEARCH_BUILD = build/tcm_search_eco
 ECO_TOP_BUILD = build/tcm_top_eco
 ECO_CORNERS = slow typical fast
 ECO_THREADS ?= 4
+ECO_ROUTE_THREADS ?= 8
 
-# 1 lets the repair add buffers and new sizes, whose nets are then routed again. By
-# default both levels are repaired by flavour swaps alone, which keep every wire.
+# 1 lets the repair add buffers and new sizes, whose nets are then routed again; 0 keeps
+# it to flavour swaps, which keep every wire. On run 039 flavour swaps left three pins
+# of the partition 8 ps over the slew limit behind a scan flop, which has no SLVT twin,
+# but with new cells the router's second pass over the partition ended with 277
+# spacing violations after 64 iterations (55 minutes). The top's reroute converged.
 ECO_SEARCH_NEW_CELLS ?= 0
-ECO_TOP_NEW_CELLS ?= 0
+ECO_TOP_NEW_CELLS ?= 1
 
 # The kit's own target rebuilds the default kit; another kit is taken as it is.
 ECO_KIT_READY = $(if $(filter build/kit/asap7,$(ECO_KIT)),build/kit/asap7.stamp,$(ECO_KIT)/rcx_patterns.rules)
@@ -20,12 +24,12 @@ ECO_KIT_READY = $(if $(filter build/kit/asap7,$(ECO_KIT)),build/kit/asap7.stamp,
 .PHONY: search-eco top-eco signoff-search-eco signoff-top-eco eco-count eco-banned
 
 # One OpenROAD session of an ECO stage, logged; the log's tail shows on a failure.
-# Arguments: build folder, stage, script, level, variables of the session's own.
+# Arguments: build folder, stage, script, level, variables of the session's own, threads.
 define eco_stage
 	mkdir -p $(1)/logs $(1)/reports
 	rm -f $@
 	ECO_LEVEL=$(4) ECO_KIT=$(ECO_KIT) ECO_BUILD=$(1) ECO_LOG=$(1)/logs/$(2).log $(5) /usr/bin/time -f '$(2) %e s' -o $(1)/logs/$(2).time \
-	  openroad -exit -no_init -threads $(ECO_THREADS) $(3) > $(1)/logs/$(2).log 2>&1 \
+	  openroad -exit -no_init -threads $(or $(6),$(ECO_THREADS)) $(3) > $(1)/logs/$(2).log 2>&1 \
 	  || { tail -40 $(1)/logs/$(2).log; exit 1; }
 	cat $(1)/logs/$(2).time
 endef
@@ -62,7 +66,7 @@ $(ECO_SEARCH_BUILD)/2_repair.odb: $(ECO_SEARCH_BUILD)/1_frozen.spef $(ECO_SCRIPT
 	  ECO_NEW_CELLS=$(ECO_SEARCH_NEW_CELLS))
 
 $(ECO_SEARCH_BUILD)/3_route.odb: $(ECO_SEARCH_BUILD)/2_repair.odb eco/route.tcl
-	$(call eco_stage,$(ECO_SEARCH_BUILD),3_route,eco/route.tcl,search)
+	$(call eco_stage,$(ECO_SEARCH_BUILD),3_route,eco/route.tcl,search,,$(ECO_ROUTE_THREADS))
 
 $(ECO_SEARCH_BUILD)/6_final.odb: $(ECO_SEARCH_BUILD)/3_route.odb eco/final.tcl eco/banned.tcl
 	$(call eco_stage,$(ECO_SEARCH_BUILD),6_final,eco/final.tcl,search)
@@ -94,7 +98,7 @@ $(ECO_TOP_BUILD)/2_repair.odb: $(ECO_TOP_BUILD)/1_frozen.spef $(ECO_SCRIPTS) flo
 	$(call eco_stage,$(ECO_TOP_BUILD),2_repair,eco/repair.tcl,top,$(ECO_TOP_ENV) ECO_NEW_CELLS=$(ECO_TOP_NEW_CELLS))
 
 $(ECO_TOP_BUILD)/3_route.odb: $(ECO_TOP_BUILD)/2_repair.odb eco/route.tcl
-	$(call eco_stage,$(ECO_TOP_BUILD),3_route,eco/route.tcl,top)
+	$(call eco_stage,$(ECO_TOP_BUILD),3_route,eco/route.tcl,top,,$(ECO_ROUTE_THREADS))
 
 $(ECO_TOP_BUILD)/6_final.odb: $(ECO_TOP_BUILD)/3_route.odb eco/final.tcl eco/banned.tcl
 	$(call eco_stage,$(ECO_TOP_BUILD),6_final,eco/final.tcl,top,$(ECO_TOP_ENV))

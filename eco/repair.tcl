@@ -125,12 +125,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set drivers {}
   foreach pin [slew_violators] {
     foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
     }
   }
   set swapped 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+  foreach inst [dict values $drivers] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || ![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> cell]} continue
     if {![has_liberty ${cell}_ASAP7_75t_SL]} continue
