@@ -262,12 +262,14 @@ test has not been run yet, the status column says so.
        two share only the root buffer. In run 035 ``u_pred.write_word[37]``
        was clocked at 331.5 ps at FF and the macro at 347.9 ps, and in run
        038 the write address into ``u_mfrow1`` missed hold by 14.8 ps at FF.
-     - Open. The target should come from the earliest launching register at
-       FF, balanced against setup into ``addr_in`` at SS (+41 ps in run
-       035), and the macro's feed should leave from the branch that clocks
-       the predictor's write gate.
-     - Sign-off hold at FF on ``u_mfrow*/wd_in*`` and ``addr_in*`` (run 040
-       has not settled it).
+     - Open in the tree. The target should come from the earliest launching
+       register at FF, balanced against setup into ``addr_in`` at SS (+41 ps
+       in run 035), and the macro's feed should leave from the branch that
+       clocks the predictor's write gate. Until then the routed repair of
+       run 041 adds hold buffers on the write enable and address.
+     - Sign-off hold at FF on ``u_mfrow*/wd_in*`` and ``addr_in*``: -13.3 ps
+       in run 040, met in run 041 (+7.1 ps worst at FF over the whole top),
+       by buffers.
    * - C2
      - serious
      - Groups were balanced at SS only. A group delayed by BUFx4 chains

@@ -83,3 +83,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 040,2026-12-24,ef79ee4,tcm_top,detailed route,-56.88,-2564.21,-13.27,,0,,,011_clock_layers_and_views.rst
 040,2026-12-24,ef79ee4,tcm_top,clock trim,-56.88,-1149.24,-13.27,,0,,,011_clock_layers_and_views.rst
 040,2026-12-24,ef79ee4,tcm_top,sign-off (timing only),-56.88,-1153.00,-13.27,,,,,011_clock_layers_and_views.rst
+041,2026-12-24,d384ce3,tcm_top,routed repair,9.02,0.00,1.44,0,,,,013_routed_repair_and_eco.rst
+041,2026-12-24,d384ce3,tcm_top,second detailed route,-5.16,-5.16,7.05,,0,,,013_routed_repair_and_eco.rst
+041,2026-12-24,d384ce3,tcm_top,touch-up,5.57,0.00,7.05,,0,,,013_routed_repair_and_eco.rst
+041,2026-12-24,d384ce3,tcm_top,sign-off,3.30,0.00,4.66,,0,3081,,013_routed_repair_and_eco.rst
+042,2026-12-24,29b6e1b,tcm_search_eco,sign-off,0.15,0.00,0.38,,0,6112,,013_routed_repair_and_eco.rst
+043,2026-12-24,29b6e1b,tcm_search_eco,detailed route (new cells),,,,,277,,,013_routed_repair_and_eco.rst

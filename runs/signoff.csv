@@ -12,3 +12,31 @@ tcm_search,setup_slack_ns,0.010383
 tcm_search,synth_cells,37464
 tcm_search,timed_endpoints,24602
 tcm_search,wire_length_um,311926
+tcm_top,bench_cycles_per_block,1217
+tcm_top,cell_area_um2,3081.4
+tcm_top,core_area_um2,107173
+tcm_top,die_area_um2,107607
+tcm_top,excepted_endpoints,8
+tcm_top,exceptions,11
+tcm_top,hold_slack_ns,0.004664
+tcm_top,max_delays_ns,2.727
+tcm_top,period_ns,0.909
+tcm_top,power_mw,242.092
+tcm_top,setup_slack_ns,0.003299
+tcm_top,synth_cells,11725
+tcm_top,timed_endpoints,21003
+tcm_top,wire_length_um,328330
+tcm_search_eco,bench_cycles_per_block,1217
+tcm_search_eco,cell_area_um2,6111.53
+tcm_search_eco,core_area_um2,18156.6
+tcm_search_eco,die_area_um2,18438.5
+tcm_search_eco,eco_changed_cells,121
+tcm_search_eco,excepted_endpoints,0
+tcm_search_eco,exceptions,2
+tcm_search_eco,hold_slack_ns,0.000379
+tcm_search_eco,period_ns,0.909
+tcm_search_eco,power_mw,56.2274
+tcm_search_eco,setup_slack_ns,0.00015
+tcm_search_eco,synth_cells,37464
+tcm_search_eco,timed_endpoints,24602
+tcm_search_eco,wire_length_um,311926
