@@ -153,6 +153,87 @@ if {$new_cells && [llength [slew_violators]] > 0} {
   repair_design -slew_margin 5 -cap_margin 5
 }
 
+# CLOCK GATE ENABLES
+# As in the top's routed repair: a clock gate whose enable misses gets a BUFx4 in front
+# of its clock pin while the paths that its registers launch keep 40 ps (the top ECO's
+# first run ended at -13.9 ps on the predictor's state gate after sizing). The
+# resizer's insert_buffer refuses a gate's clock pin (RSZ-3017), so it is done by odb.
+proc gated_registers {gate} {
+  set registers {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          lappend registers $inst
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $registers
+}
+
+proc timer_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc launch_slack {registers} {
+  set worst 1e30
+  foreach inst $registers {
+    foreach pin [get_pins -of_objects [get_cells [timer_name $inst]] -filter "direction == output"] {
+      set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+  }
+  return $worst
+}
+
+proc delay_clock_pin {inst name} {
+  global block
+  set pin [$inst findITerm CLK]
+  set upper [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set held [$upper isDoNotTouch]
+  $upper setDoNotTouch 0
+  [$buffer findITerm A] connect $upper
+  $pin disconnect
+  $upper setDoNotTouch $held
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  est::estimate_parasitic_net [get_nets [string map {\\ {}} [$upper getName]]]
+  est::estimate_parasitic_net [get_nets [$net getName]]
+}
+
+if {$new_cells} {
+  set gate_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [get_pins [timer_name $inst]/ENA]
+    if {[get_property $enable slack_max] >= 10} continue
+    set registers [gated_registers $inst]
+    for {set count 0} {$count < 3} {incr count} {
+      if {[get_property $enable slack_max] >= 10 || [launch_slack $registers] < 40} break
+      delay_clock_pin $inst eco_clock_delay_[incr gate_buffers]
+    }
+    puts [format "eco: %s, enable slack %.1f ps, launch slack %.1f ps after %d buffers" [$inst getName] \
+      [get_property $enable slack_max] [launch_slack $registers] $count]
+  }
+  puts "eco: $gate_buffers buffers in front of clock gates"
+}
+
 # HOLD
 # Hold buffers need new routes, so they are only added where hold is missed. At the top
 # the shift enable is left free, as in its frozen flow, so that the paths of shift mode
