@@ -14,7 +14,8 @@ fault. The top's clock structure was changed after run 035 (a shared delay
 in front of each tap, clock nets routed on M4 to M7, and a trim of the
 routed tree), and a reading of the requirements and the new clock section
 by a reviewer who had no part in it found C1 to C4. The shared delay was
-dropped again after run 040's first tree.
+dropped again after run 040's first tree. Reading runs 031 to 035 gave F1 to
+F8.
 The last column names the test or run that must show each fix. Where that
 test has not been run yet, the status column says so.
 
@@ -300,3 +301,67 @@ test has not been run yet, the status column says so.
      - The pattern now covers ``ctrl_clk_delay``. The shared tap delay was
        dropped (run 040's first tree left one gate 145 ps late).
      - The held-net count in the tree stage's log of run 040.
+   * - F1
+     - serious
+     - Read from runs 031 to 035. The top's registers were clocked at 563 to
+       689 ps at SS, and each partition was fed from the root, so boundary
+       paths shared only the root and 5% OCV cost about 30 ps on each side.
+       The tree stage needed 2,873 hold buffers, and the skew rose from 50 to
+       125 ps once routed.
+     - The specification's clock budget; clock nets routed on M4 to M7 with
+       the SDC read before global route; the trim of the routed tree
+       (run 040); the repair on the routed wires, with a leaf of its own for
+       far sinks and delay in front of late clock gates (run 041).
+     - Sign-off of run 041: setup +3.3 ps, hold +7.0 ps at FF. The hold
+       buffers (5,818) did not fall below half of run 035's: open.
+   * - F2
+     - serious
+     - Run 032: one BUFx10 drove the 116 loads of the aligner's byte-shift
+       select, 0.333 ns of slew at FF against 0.32 ns.
+     - Placement splits each buffer-driven net of more than 100 loads by a
+       copy of its buffer, by position.
+     - Run 039 sign-off: 0.318 ns at SS, 0.272 ns at FF.
+   * - F3
+     - serious
+     - Run 032 read -9.6 ps at global route and -68 ps after detailed routing
+       at the partition.
+     - 49 of the 59 ps were traced to the north banks' write paths; the route
+       stage repairs them against 50 ps more uncertainty, and the routed
+       flavour swaps close the rest.
+     - Run 039: -1.3 ps at global route, -48.9 ps routed, +10.4 ps after 38
+       swaps. The gap is smaller on the bank writes only: open.
+   * - F4
+     - serious
+     - Flat timing of runs 039 and 040 read -32.3 ps on ``search_to_pred``.
+     - No register stage was added: the top's routed repair closed it.
+     - ``make flat-timing`` on runs 039 and 041: +32.0 ps, loop 6 cycles.
+   * - F5
+     - serious
+     - Run 035: shift hold -49 ps (``scan_en`` into a reset stage), func hold
+       -8 ps at FF on scan inputs, clock slew 99 ps at ``u_pred.write_last``,
+       signal slew 0.39 ns on placement's repair buffers.
+     - ``scan_en`` free for hold repair, slew margin 25% at global route
+       (run 040); hold buffers on the routed wires and a leaf buffer beside
+       the two far write registers (run 041).
+     - Sign-off of run 041: hold +4.7 ps in shift mode at FF, clock slew
+       56.4 ps, signal slew 0.288 ns.
+   * - F6
+     - minor
+     - The top's ctrl root holds 97 flops, so its chain is 97 long against
+       500 to 501 for the core chains.
+     - A lockup-latch stitch balanced the chains (449 to 450 flops) and
+       passed the shift simulation, but placement then lost 220 ps on the
+       reset paths.
+     - Held back and open.
+   * - F7
+     - minor
+     - The pending row ``limits-cells`` treated the sign-off command's planned
+       size as a miss.
+     - The row was removed (commit c4bb0f6).
+     - Sign-off of runs 039 and 041 (size check).
+   * - F8
+     - minor
+     - No level had a record row.
+     - Each clean run is recorded with ``--record``.
+     - ``runs/signoff.csv``: partition run 039, top run 041, partition ECO
+       run 042.

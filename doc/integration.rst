@@ -28,9 +28,9 @@ Insertion delay
 
 The insertion delays below run from the clock pin to the clock pins of the
 registers, clock gates left out. They were measured on the routed databases
-of run 032 (partition, scripts of 7953102) and run 035 (top, scripts of
-d22aea6, built on run 032's views), with the routed SPEF, 5% OCV and one
-corner loaded per session. Early and late are the arrivals with the early and
+of run 039 (partition, scripts of ef79ee4) and run 041 (top, scripts of
+d384ce3, built on run 039's views) by ``make handoff``, with the routed SPEF,
+5% OCV and one corner loaded per session. Early and late are the arrivals with the early and
 late derate. The mean is taken midway between the two, which is the
 reference of the port budgets.
 
@@ -48,52 +48,52 @@ reference of the port budgets.
      - ``core_clk``
      - SS
      - 3,503
-     - 492.8 to 609.0
-     - 563.5 to 688.6
-     - 580.2
+     - 421.2 to 611.0
+     - 480.1 to 692.6
+     - 596.7
    * - ``tcm_top``
      - ``core_clk``
      - FF
      - 3,503
-     - 309.3 to 368.9
-     - 351.3 to 421.4
-     - 373.6
+     - 262.9 to 387.3
+     - 297.8 to 439.8
+     - 384.3
    * - ``tcm_top``
      - ``ctrl_clk``
      - SS
      - 99
-     - 535.7 to 583.7
-     - 608.9 to 656.9
-     - 577.8
+     - 526.0 to 575.2
+     - 598.1 to 647.4
+     - 566.9
    * - ``tcm_top``
      - ``ctrl_clk``
      - FF
      - 99
-     - 332.2 to 337.8
-     - 376.2 to 383.2
-     - 357.2
+     - 325.2 to 332.0
+     - 368.4 to 374.0
+     - 349.4
    * - ``tcm_search``
      - ``core_clk``
      - SS
      - 5,679
-     - 316.3 to 384.1
-     - 360.6 to 438.8
-     - 377.0
+     - 315.8 to 384.9
+     - 359.1 to 439.8
+     - 375.7
    * - ``tcm_search``
      - ``core_clk``
      - FF
      - 5,679
-     - 184.0 to 236.1
-     - 208.0 to 267.0
-     - 229.2
+     - 183.0 to 234.7
+     - 206.9 to 265.4
+     - 228.2
 
 The top's figures count only the top's own registers. Its partitions' pins
-are clocked 203 to 253 ps after ``core_clk`` at SS and 119 to 148 ps at FF,
-so with the partition's own mean added their registers are clocked at about
-596 to 613 ps at SS and 356 to 368 ps at FF. In shift mode sign-off gives a
-mean ``scan_clk`` arrival of 624 ps at SS and 396 ps at FF at the top, and
-377 ps and 229 ps in the partition, where ``scan_clk`` enters on
-``core_clk``.
+are clocked 197 to 244 ps after ``core_clk`` at SS (early to late) and 116
+to 149 ps at FF, so with the partition's own mean added their registers are
+clocked at about 588 to 603 ps at SS and 352 to 368 ps at FF. In shift mode
+sign-off gives a mean ``scan_clk`` arrival of 640 ps at SS and 406 ps at FF
+at the top (run 041), and the partition's own mean in the partition, where
+``scan_clk`` enters on ``core_clk``.
 
 The SRAM clock pins are clocked ahead of their registers on purpose. The
 figures are estimates, because the SRAMs have a typical view only.
@@ -107,12 +107,12 @@ figures are estimates, because the SRAMs have a typical view only.
      - FF early to late (ps)
    * - ``tcm_top``
      - ``u_mfrow0.u_macro/clk``, ``u_mfrow1.u_macro/clk``
-     - 466.5 to 535.5
-     - 302.3 to 347.9
+     - 460.9 to 636.6
+     - 301.4 to 408.1
    * - ``tcm_search``
      - ``u_bank0`` to ``u_bank3``, ``u_cur`` (``u_macro/clk``)
-     - 276.5 to 336.1
-     - 173.3 to 210.3
+     - 272.7 to 334.2
+     - 172.5 to 208.0
 
 ``make handoff`` measures the same figures on every level, ECO levels
 included, and writes them beside the views (``<cell>.clocks.txt``).
@@ -246,19 +246,19 @@ per 256x64).
      - run
    * - ``tcm_search``
      - 0.8%
-     - 0.46% (3.19 mV)
-     - 0.52% (3.64 mV)
+     - 0.45% (3.18 mV)
+     - 0.52% (3.63 mV)
      - a clock buffer in the middle of the partition
-     - 032
+     - 039
    * - ``tcm_top``
      - 1.7%
      - 1.18% (8.27 mV)
      - 1.34% (9.38 mV)
      - the row buffers at the east edge
-     - 035
+     - 041
    * - both levels
      - 2.5%
-     - 1.64%
+     - 1.63%
      - 1.86%
      -
      - ``make ir-sum``
@@ -368,5 +368,6 @@ The ECO works on its routed databases and writes levels of its own
 macro positions. Both sets of views are handed off. The chip must use the
 ECO views, since only they are timed and extracted on the updated kit. The
 frozen views are kept for comparison and match the installed kit only. The
-ECO's figures and its sign-off are recorded in the run record of the
-kit-update ECO (``runs/012_kit_update_eco.rst``).
+ECO's method is described in ``runs/012_kit_update_eco.rst``, and its
+figures on the signed-off frozen levels (runs 039 and 041) and their
+sign-off in ``runs/013_routed_repair_and_eco.rst``.

@@ -89,3 +89,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 041,2026-12-24,d384ce3,tcm_top,sign-off,3.30,0.00,4.66,,0,3081,,013_routed_repair_and_eco.rst
 042,2026-12-24,29b6e1b,tcm_search_eco,sign-off,0.15,0.00,0.38,,0,6112,,013_routed_repair_and_eco.rst
 043,2026-12-24,29b6e1b,tcm_search_eco,detailed route (new cells),,,,,277,,,013_routed_repair_and_eco.rst
+044,2026-12-24,fb8af0b,tcm_top_eco,ECO start (updated kit),-47.78,-1727.70,2.83,,,,,013_routed_repair_and_eco.rst
+044,2026-12-24,fb8af0b,tcm_top_eco,ECO repair,2.88,0.00,5.57,,,,,013_routed_repair_and_eco.rst
+044,2026-12-24,fb8af0b,tcm_top_eco,ECO route and final,-16.06,-16.06,5.29,,0,,,013_routed_repair_and_eco.rst
