@@ -77,19 +77,23 @@ Figures
 Run 041 is run 040 up to the trim, then repair, reroute, touch-up, fill
 and final, on run 039's views. Sign-off ran in full with ``--record``.
 
-====================  ===================  ===================
-Figure                run 040              run 041
-====================  ===================  ===================
-setup SS              -56.9 ps, 65 ends    +5.6 ps
-setup TNS             -1.15 ns             0
-hold FF (func)        -13.3 ps             +7.1 ps
-hold SS (func, shift) -10.3 ps             +13.8 ps
-clock slew TT         98.7 ps (limit 60)   within the limit
-hold buffers          5,710                5,818
-flat setup SS         -32.3 ps             +10.8 ps
-flat search_to_pred   -32.3 ps             +32.0 ps
-flat hold FF          -25.4 ps (a port)    +1.9 ps
-====================  ===================  ===================
+======================  ===================  ===================
+Figure (sign-off)       run 040              run 041
+======================  ===================  ===================
+setup SS                -56.9 ps, 65 ends    +3.3 ps
+setup TNS               -1.15 ns             0
+hold FF (func)          -13.3 ps             +7.0 ps
+hold FF (shift)         -13.3 ps             +4.7 ps
+hold SS (func, shift)   -10.3 ps             +13.8 ps
+clock slew TT           98.7 ps (limit 60)   56.4 ps
+hold buffers            5,710                5,818
+flat setup SS           -32.3 ps             +10.8 ps
+flat search_to_pred     -32.3 ps             +32.0 ps
+flat hold FF            -25.4 ps (a port)    +1.9 ps
+======================  ===================  ===================
+
+The flow's own final report read +5.6 ps of setup and +7.1 ps of hold at FF
+for run 041.
 
 Flat timing (``make flat-timing``) now leaves out paths that begin or end
 at a port, because linked flat the port budgets' reference moves onto a
