@@ -221,10 +221,12 @@ goals (the frozen figures give 308 changed cells) and crossings::
     clocks    slew/func/TT: 61.294 ps (at most 60), u_fmt.res_out_data[3]$_DFF_P_/CLK; 5 of 3602 pins over
     levels    tcm_search: build/signoff/tcm_search_eco/report.json says OPEN
 
-- Gate-level simulation fails from the second cycle in all twelve runs,
-  while equiv and lvs pass and the frozen top of run 041 passes the same
-  runs. The cause was not found in this run. The ECO's four buffers in front
-  of the predictor's state gates are the first suspect.
+- Gate-level simulation gives one error in each of the twelve runs: at
+  cycle 1363 ``res_out_valid`` falls once before its word is taken, and the
+  other 191 words of the workload run check. Equiv and lvs pass, and the
+  frozen top of run 041 passes the same runs. The cause was not found in
+  this run; the ECO's four buffers in front of the predictor's state gates
+  and its changes near the result formatter are the first suspects.
 - The ``[frozen]`` table keeps placement and the clock tree. Two resized
   cells moved, and the gate buffers joined the tree; neither is listed
   under ``except``.

@@ -37,7 +37,7 @@ wires, a second detailed route and a flavour touch-up (`flow/top/repair.tcl`,
 only) passes every check but one: three pins at 0.328 ns against the
 0.32 ns slew limit at SS. The top ECO (run 044, scripts of fb8af0b) gives
 SIGNOFF FAIL: setup -16.1 ps at SS on one endpoint, clock slew 61.3 ps at
-TT, a gate-level simulation that fails from the second cycle, and two
+TT, a gate-level simulation with one handshake error in every run, and two
 frozen items (two moved cells, four clock buffers added). Flat timing on
 the ECO hierarchy misses hold by 16.5 ps.
 
