@@ -93,32 +93,76 @@ vt-check-final: build/tcm_search/6_final.def build/tcm_top/6_final.def scripts/c
 	python3 scripts/check_vt_share.py build/tcm_top/6_final.def
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_bad.def > /dev/null
 
-OWN_CHECKS = reset-sim scan-search scan-top search-check top-check vt-check-final gating-check ir-sum
+# The checks that need only the databases, and the IR sum, which reads both levels'
+# sign-off reports.
+OWN_CHECKS_DESIGN = reset-sim scan-search scan-top search-check top-check vt-check-final gating-check \
+  flat-timing-final
+OWN_CHECKS = $(OWN_CHECKS_DESIGN) ir-sum
+
+.PHONY: flat-timing-final
+
+flat-timing-final:
+	$(MAKE) flat-timing FLAT_STAGE=final
 
 own-checks:
 	failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	$(MAKE) flat-timing FLAT_STAGE=final || failed="$$failed flat-timing"; \
 	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
-OWN_CHECKS_ECO = vt-check-eco gating-check-eco ir-sum-eco scan-eco flat-timing-eco
+OWN_CHECKS_ECO_DESIGN = vt-check-eco gating-check-eco scan-eco flat-timing-eco
+OWN_CHECKS_ECO = $(OWN_CHECKS_ECO_DESIGN) ir-sum-eco
 
 own-checks-eco:
 	failed=""; \
 	for check in $(OWN_CHECKS_ECO); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	test -z "$$failed" || { echo "own checks on the ECO hierarchy failed:$$failed"; exit 1; }
 
-# The top needs only the partition's views, so it is built while the partition's
-# sign-off runs, with its output in build/top-final.log.
+# All four levels, their sign-off, the own checks on both hierarchies and the hand-off
+# views. A level's sign-off reads the report of the partition below it, so the partition
+# and the partition ECO are signed off before the top and the top ECO. The steps run in
+# branches, so that the top's flow shares the machine with the partition's sign-off and
+# the four last branches run side by side:
+#   1. search-final, search-eco
+#   2. partition: signoff-search, signoff-search-eco, handoff-search, handoff-search-eco
+#      top:       top-final, top-eco
+#   3. frozen:        signoff-top, ir-sum, handoff-top
+#      frozen-checks: the own checks that need only the databases
+#      eco:           signoff-top-eco, ir-sum-eco, eco-count, eco-banned, handoff-top-eco
+#      eco-checks:    the same on the ECO hierarchy
+# Each step runs even after another has failed, and the target fails at the end. Each
+# branch writes its log, with a time stamp at each step, in build/signoff_logs.
+SIGNOFF_LOGS = build/signoff_logs
+
+# One branch in the background: name, steps. Its process id goes into the variable of
+# its name.
+define signoff_branch
+( failed=""; for step in $(2); do echo "== $$step start $$(date -u +%FT%TZ)"; \
+    $(MAKE) $$step || failed="$$failed $$step"; done; \
+  echo "== $(1) end $$(date -u +%FT%TZ)"; test -z "$$failed" || { echo "== failed:$$failed"; exit 1; } ) \
+  > $(SIGNOFF_LOGS)/$(1).log 2>&1 & $(subst -,_,$(1))=$$!
+endef
+
+# Waits for a branch and names its failed steps: name.
+define signoff_wait
+wait $$$(subst -,_,$(1)) || { failed="$$failed $$(sed -n 's/^== failed://p' $(SIGNOFF_LOGS)/$(1).log)"; \
+  [ -n "$$(sed -n 's/^== failed://p' $(SIGNOFF_LOGS)/$(1).log)" ] || failed="$$failed $(1)"; }
+endef
+
 signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	failed=""; \
-	mkdir -p build; \
-	$(MAKE) search-final || failed="$$failed search-final"; \
-	$(MAKE) top-final > build/top-final.log 2>&1 & top=$$!; \
-	$(MAKE) signoff-search || failed="$$failed signoff-search"; \
-	wait $$top || { tail -40 build/top-final.log; failed="$$failed top-final"; }; \
-	for step in signoff-top search-eco signoff-search-eco top-eco signoff-top-eco eco-count eco-banned \
-	  own-checks own-checks-eco handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	for step in search-final search-eco; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	$(call signoff_branch,partition,signoff-search signoff-search-eco handoff-search handoff-search-eco); \
+	$(call signoff_branch,top,top-final top-eco); \
+	$(call signoff_wait,partition); $(call signoff_wait,top); \
+	$(call signoff_branch,frozen,signoff-top ir-sum handoff-top); \
+	$(call signoff_branch,frozen-checks,$(OWN_CHECKS_DESIGN)); \
+	$(call signoff_branch,eco,signoff-top-eco ir-sum-eco eco-count eco-banned handoff-top-eco); \
+	$(call signoff_branch,eco-checks,$(OWN_CHECKS_ECO_DESIGN)); \
+	$(call signoff_wait,frozen); $(call signoff_wait,frozen-checks); \
+	$(call signoff_wait,eco); $(call signoff_wait,eco-checks); \
+	for log in $(SIGNOFF_LOGS)/*.log; do grep -h '^SIGNOFF \|^== failed' $$log | sed "s|^|$$(basename $$log .log): |"; done; \
 	test -z "$$failed" || { echo "signoff steps failed:$$failed"; exit 1; }
 
 # HAND-OFF VIEWS
