@@ -43,7 +43,9 @@ from its first, whose output may be metastable. So from the second edge after
 the assertion edge every ready and valid output of that domain is low, and it
 stays low until every stage of that domain's reset pipeline has released. No
 port of a domain can take a transfer while any logic of that domain is in
-reset.
+reset. At power-on the first stage can start low, and then the ports close one
+edge earlier than this. Whatever the outputs show before the power-on reset
+has closed them is not an offer.
 
 A transfer into the block (a pixel beat, an AXI address or write data)
 whose handshake completes at the assertion edge or at the edge after it is

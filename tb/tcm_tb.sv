@@ -758,7 +758,9 @@ module tcm_tb;
                        hold_data, res_out_data));
     end
     if (run_active && res_out_valid && res_out_ready && !core_closed) check_result(res_out_data);
-    hold_pending = res_out_valid && !res_out_ready && !core_closed;
+    // The power-on reset holds no word. The synchronizer's first stage can start low,
+    // which closes the port an edge before this bench's assertion edge.
+    hold_pending = res_out_valid && !res_out_ready && !core_closed && core_release_edge >= 0;
     hold_data = res_out_data;
 
     // A reset loses whatever the core held, including a transfer taken at
