@@ -18,6 +18,11 @@ ECO_ROUTE_THREADS ?= 8
 ECO_SEARCH_NEW_CELLS ?= 0
 ECO_TOP_NEW_CELLS ?= 1
 
+# Margin in percent of the slew and capacitance repair with new cells. With 5 % the
+# partition's run buffered 13 nets where one was over the limit.
+ECO_SEARCH_SLEW_MARGIN ?= 0
+ECO_TOP_SLEW_MARGIN ?= 5
+
 # The kit's own target rebuilds the default kit; another kit is taken as it is.
 ECO_KIT_READY = $(if $(filter build/kit/asap7,$(ECO_KIT)),build/kit/asap7.stamp,$(ECO_KIT)/rcx_patterns.rules)
 
@@ -63,7 +68,7 @@ $(ECO_SEARCH_BUILD)/1_frozen.spef: $(ECO_SEARCH_FROZEN)/6_final.odb eco/extract.
 $(ECO_SEARCH_BUILD)/2_repair.odb: $(ECO_SEARCH_BUILD)/1_frozen.spef $(ECO_SCRIPTS) flow/search/corners.tcl \
                                   constraints/tcm_search.func.sdc
 	$(call eco_stage,$(ECO_SEARCH_BUILD),2_repair,eco/repair.tcl,search,ECO_FROZEN=$(ECO_SEARCH_FROZEN) \
-	  ECO_NEW_CELLS=$(ECO_SEARCH_NEW_CELLS))
+	  ECO_NEW_CELLS=$(ECO_SEARCH_NEW_CELLS) ECO_SLEW_MARGIN=$(ECO_SEARCH_SLEW_MARGIN))
 
 $(ECO_SEARCH_BUILD)/3_route.odb: $(ECO_SEARCH_BUILD)/2_repair.odb eco/route.tcl
 	$(call eco_stage,$(ECO_SEARCH_BUILD),3_route,eco/route.tcl,search,,$(ECO_ROUTE_THREADS))
@@ -95,7 +100,8 @@ $(ECO_TOP_BUILD)/1_frozen.spef: $(ECO_TOP_FROZEN)/6_final.odb eco/extract.tcl $(
 
 $(ECO_TOP_BUILD)/2_repair.odb: $(ECO_TOP_BUILD)/1_frozen.spef $(ECO_SCRIPTS) flow/top/corners.tcl \
                                constraints/tcm_top.func.sdc $(ECO_PARTITION_VIEWS)
-	$(call eco_stage,$(ECO_TOP_BUILD),2_repair,eco/repair.tcl,top,$(ECO_TOP_ENV) ECO_NEW_CELLS=$(ECO_TOP_NEW_CELLS))
+	$(call eco_stage,$(ECO_TOP_BUILD),2_repair,eco/repair.tcl,top,$(ECO_TOP_ENV) ECO_NEW_CELLS=$(ECO_TOP_NEW_CELLS) \
+	  ECO_SLEW_MARGIN=$(ECO_TOP_SLEW_MARGIN))
 
 $(ECO_TOP_BUILD)/3_route.odb: $(ECO_TOP_BUILD)/2_repair.odb eco/route.tcl
 	$(call eco_stage,$(ECO_TOP_BUILD),3_route,eco/route.tcl,top,,$(ECO_ROUTE_THREADS))

@@ -149,8 +149,9 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # stopped with DRT-1231 on a pin that it had not touched. So they are only added when
 # ECO_NEW_CELLS is 1.
 set new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) eq "1"}]
+set slew_margin $::env(ECO_SLEW_MARGIN)
 if {$new_cells && [llength [slew_violators]] > 0} {
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
 
 # CLOCK GATE ENABLES
