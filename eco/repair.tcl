@@ -107,6 +107,48 @@ foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [dict exists $start [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 
+# PREDICTION LOOP OUTPUT
+# The top takes mv_valid late in its cycle into the predictor's read index and state gate
+# enables, and the kit's extra wire capacitance took that margin (run 044: -16 ps and
+# -24 ps). The partition's own budget leaves the path 300 ps, so it was never repaired
+# here. Its logic between the last register and the pin goes to SLVT, which keeps every
+# wire. mv_x and mv_y are left as they are, since the top's hold on them is the tighter
+# side.
+proc output_cone {port} {
+  set cells {}
+  set frontier [list [get_nets $port]]
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
+        if {[dict exists $cells [$inst getName]]} continue
+        dict set cells [$inst getName] $inst
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+          lappend next [get_nets -of_objects $input]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $cells]
+}
+
+if {$level eq "search"} {
+  set swapped 0
+  set cone [output_cone mv_valid]
+  foreach inst $cone {
+    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} continue
+    if {![has_liberty ${cell}_ASAP7_75t_SL]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    incr swapped
+  }
+  read_extracted
+  puts "eco: mv_valid, [llength $cone] cells between its last registers and the pin, $swapped taken to SLVT"
+  report_checks -path_delay max -to [get_ports mv_valid] -scenes slow -fields {slew cap fanout} -digits 1
+}
+
 # SLEW AND CAPACITANCE
 # The driver of each net over the slew limit goes to SLVT first, which keeps its wires.
 # Only what that leaves is buffered, and its nets are routed again.
