@@ -3,7 +3,10 @@ set design tcm_$level
 set build $::env(ECO_BUILD)
 source flow/$level/corners.tcl
 set platform $::env(ECO_KIT)
-read_corners slow fast
+
+# The top also loads TT, where its clock slew is judged.
+set corners [expr {$level eq "top" ? {slow fast typical} : {slow fast}}]
+read_corners {*}$corners
 read_db $::env(ECO_FROZEN)/6_final.odb
 source eco/banned.tcl
 set block [ord::get_db_block]
@@ -46,8 +49,7 @@ puts "eco: $banned banned instances replaced, [llength [banned_instances $block]
 # The frozen layout extracted with the updated kit's rules. The router leaves routed nets
 # out of its global routes, so the resizer estimates the nets that it changes from
 # placement, and the extracted parasitics stay on all others.
-read_spef -corner slow $build/1_frozen.spef
-read_spef -corner fast $build/1_frozen.spef
+foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
 est::set_parasitics_src placement
 # repair_timing would switch back to global routes once the design has wires, so it is
 # told that the design is not routed until the repairs are done.
@@ -70,9 +72,8 @@ remove_fillers
 # until they show no setup miss. The resizer also offers other sizes as swaps, which are
 # undone and their cells held.
 proc read_extracted {} {
-  global build
-  read_spef -corner slow $build/1_frozen.spef
-  read_spef -corner fast $build/1_frozen.spef
+  global build corners
+  foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
 }
 
 proc worst_slack {side} {
@@ -185,6 +186,40 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# CLOCK SLEW
+# The clock slew limit of 60 ps is judged at TT, and the kit's extra capacitance takes
+# the far registers of a top leaf net over it (run 044: 61.3 ps at u_fmt.res_out_data).
+# The buffer that drives each leaf net over 57 ps at TT goes to SLVT, which keeps its
+# wires and its sinks.
+if {$level eq "top"} {
+  set_max_transition 57 -clock_path [all_clocks]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes typical
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set output [lindex [lmap iterm [$inst getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0]
+      if {$output eq "" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  foreach inst [dict values $drivers] {
+    if {![regexp {^((BUF|INV)[^_]*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} continue
+    if {![has_liberty ${cell}_ASAP7_75t_SL]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    puts "eco: clock slew, [$inst getName] to ${cell}_ASAP7_75t_SL"
+    incr swapped
+  }
+  read_extracted
+  puts "eco: clock slew, [dict size $drivers] drivers of leaf nets over 57 ps at TT, $swapped taken to SLVT"
+  report_check_types -max_slew -violators -scenes typical
+  set_max_transition 1000 -clock_path [all_clocks]
+}
+
 # NEW CELLS
 # Buffers and new sizes need their nets routed again, and the router then works through
 # the whole level: the partition's first ECO run took over 40 minutes for 11 buffers and
@@ -281,15 +316,22 @@ if {$new_cells} {
 # Hold buffers need new routes, so they are only added where hold is missed. At the top
 # the shift enable is left free, as in its frozen flow, so that the paths of shift mode
 # get their delay too. The partition's shift hold equals its functional hold.
+# The top keeps the 10 ps of its frozen flow, since its views of the partitions read
+# hold at their outputs more kindly than flat timing does.
+set hold_margin [expr {$level eq "top" ? 10 : 5}]
 if {$level eq "top"} { unset_case_analysis [get_ports scan_en] }
-if {$new_cells && [worst_slack min] < 0} {
-  repair_timing -hold -hold_margin 5
+if {$new_cells && [worst_slack min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 set_case_analysis 0 [get_ports scan_en]
 
 # SETUP
-if {$new_cells && [worst_slack max] < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+# The nets that the repair changes are estimated from placement. At the top the routed
+# wires then read up to 19 ps slower (run 044: +2.9 ps estimated, -16.1 ps routed on
+# mv_valid), so the top repairs to a 20 ps margin.
+set setup_margin [expr {$level eq "top" ? 20 : 5}]
+if {$new_cells && [worst_slack max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
 }
 report_corner_slack
 
@@ -297,13 +339,39 @@ rename design_is_routed {}
 rename design_is_routed_odb design_is_routed
 
 # PLACEMENT
-# Unchanged and flavour-swapped cells are locked, so that only new and resized cells move.
-set locked {}
+# Every cell of the frozen layout keeps its place, and only new cells move. A resized cell
+# that no longer fits beside the frozen cells takes its start size back (run 044 moved
+# two), and the new cells are placed around them.
+proc overlapping {inst} {
+  global block start
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![dict exists $start [$other getName]]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} { return 1 }
+  }
+  return 0
+}
+
+set reverted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $start $name]} continue
   set old [lindex [dict get $start $name] 0]
-  if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]} continue
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]} continue
+  if {![overlapping $inst]} continue
+  $inst swapMaster [[ord::get_db] findMaster $old]
+  puts "eco: $name back to $old, since it did not fit in place"
+  incr reverted
+}
+read_extracted
+puts "eco: $reverted resized cells back to their start size"
+report_corner_slack
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
