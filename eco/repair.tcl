@@ -187,37 +187,48 @@ for {set pass 0} {$pass < 3} {incr pass} {
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # CLOCK SLEW
-# The clock slew limit of 60 ps is judged at TT, and the kit's extra capacitance takes
-# the far registers of a top leaf net over it (run 044: 61.3 ps at u_fmt.res_out_data).
-# The buffer that drives each leaf net over 57 ps at TT goes to SLVT, which keeps its
-# wires and its sinks.
-if {$level eq "top"} {
-  set_max_transition 57 -clock_path [all_clocks]
+# The clock slew limit of 60 ps is judged at TT on the late slew, and the kit's extra
+# capacitance takes the far registers of a top leaf net over it (61.3 ps at
+# u_fmt.res_out_data). The buffer that drives each clock net with a sink over 57 ps goes
+# to SLVT, which keeps its wires and its sinks. Sinks are register, clock gate and macro
+# pins, as sign-off counts them.
+proc typical_slew {pin} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -scenes typical
+  report_slews -scenes typical -digits 2 $pin
   set text [sta::redirect_string_end]
+  set worst 0
+  foreach pair [regexp -all -inline {[0-9.]+:[0-9.]+} $text] {
+    foreach value [split $pair :] { set worst [expr {max($worst, $value)}] }
+  }
+  return $worst
+}
+
+if {$level eq "top"} {
   set drivers {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      set output [lindex [lmap iterm [$inst getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0]
-      if {$output eq "" || [[$output getNet] getSigType] ne "CLOCK"} continue
-      dict set drivers [$inst getName] $inst
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} continue
+      set pin [get_pins -quiet [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} { set worst [expr {max($worst, [typical_slew $pin])}] }
     }
+    if {$driver ne "" && $worst > 57} { dict set drivers [$driver getName] [list $driver $worst] }
   }
   set swapped 0
-  foreach inst [dict values $drivers] {
+  foreach {name entry} $drivers {
+    lassign $entry inst worst
     if {![regexp {^((BUF|INV)[^_]*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> cell]} continue
     if {![has_liberty ${cell}_ASAP7_75t_SL]} continue
     $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
-    puts "eco: clock slew, [$inst getName] to ${cell}_ASAP7_75t_SL"
+    puts [format "eco: clock slew, %s to %s_ASAP7_75t_SL (%.1f ps at TT)" $name $cell $worst]
     incr swapped
   }
   read_extracted
-  puts "eco: clock slew, [dict size $drivers] drivers of leaf nets over 57 ps at TT, $swapped taken to SLVT"
-  report_check_types -max_slew -violators -scenes typical
-  set_max_transition 1000 -clock_path [all_clocks]
+  puts "eco: clock slew, [dict size $drivers] clock nets over 57 ps at TT, $swapped drivers taken to SLVT"
 }
 
 # NEW CELLS
@@ -328,10 +339,11 @@ set_case_analysis 0 [get_ports scan_en]
 # SETUP
 # The nets that the repair changes are estimated from placement. At the top the routed
 # wires then read up to 19 ps slower (run 044: +2.9 ps estimated, -16.1 ps routed on
-# mv_valid), so the top repairs to a 20 ps margin.
+# mv_valid), so the top repairs to a 20 ps margin. Buffers of the frozen layout stay, since
+# none of its cells may go.
 set setup_margin [expr {$level eq "top" ? 20 : 5}]
 if {$new_cells && [worst_slack max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 }
 report_corner_slack
 
@@ -365,7 +377,6 @@ foreach inst [$block getInsts] {
   puts "eco: $name back to $old, since it did not fit in place"
   incr reverted
 }
-read_extracted
 puts "eco: $reverted resized cells back to their start size"
 report_corner_slack
 
