@@ -4,7 +4,7 @@ set build $::env(ECO_BUILD)
 source flow/$level/corners.tcl
 set platform $::env(ECO_KIT)
 read_corners slow fast
-read_db $build/3_route.odb
+read_db $build/4_touchup.odb
 source eco/banned.tcl
 set block [ord::get_db_block]
 
