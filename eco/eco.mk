@@ -73,7 +73,10 @@ $(ECO_SEARCH_BUILD)/2_repair.odb: $(ECO_SEARCH_BUILD)/1_frozen.spef $(ECO_SCRIPT
 $(ECO_SEARCH_BUILD)/3_route.odb: $(ECO_SEARCH_BUILD)/2_repair.odb eco/route.tcl
 	$(call eco_stage,$(ECO_SEARCH_BUILD),3_route,eco/route.tcl,search,,$(ECO_ROUTE_THREADS))
 
-$(ECO_SEARCH_BUILD)/4_touchup.odb: $(ECO_SEARCH_BUILD)/3_route.odb eco/touchup.tcl
+$(ECO_SEARCH_BUILD)/3_route.spef: $(ECO_SEARCH_BUILD)/3_route.odb eco/extract.tcl
+	$(call eco_stage,$(ECO_SEARCH_BUILD),3_extract,eco/extract.tcl,search,ECO_DATABASE=$< ECO_SPEF=$@)
+
+$(ECO_SEARCH_BUILD)/4_touchup.odb: $(ECO_SEARCH_BUILD)/3_route.spef eco/touchup.tcl
 	$(call eco_stage,$(ECO_SEARCH_BUILD),4_touchup,eco/touchup.tcl,search)
 
 $(ECO_SEARCH_BUILD)/6_final.odb: $(ECO_SEARCH_BUILD)/4_touchup.odb eco/final.tcl eco/banned.tcl
@@ -109,7 +112,10 @@ $(ECO_TOP_BUILD)/2_repair.odb: $(ECO_TOP_BUILD)/1_frozen.spef $(ECO_SCRIPTS) flo
 $(ECO_TOP_BUILD)/3_route.odb: $(ECO_TOP_BUILD)/2_repair.odb eco/route.tcl
 	$(call eco_stage,$(ECO_TOP_BUILD),3_route,eco/route.tcl,top,,$(ECO_ROUTE_THREADS))
 
-$(ECO_TOP_BUILD)/4_touchup.odb: $(ECO_TOP_BUILD)/3_route.odb eco/touchup.tcl $(ECO_PARTITION_VIEWS)
+$(ECO_TOP_BUILD)/3_route.spef: $(ECO_TOP_BUILD)/3_route.odb eco/extract.tcl
+	$(call eco_stage,$(ECO_TOP_BUILD),3_extract,eco/extract.tcl,top,ECO_DATABASE=$< ECO_SPEF=$@)
+
+$(ECO_TOP_BUILD)/4_touchup.odb: $(ECO_TOP_BUILD)/3_route.spef eco/touchup.tcl $(ECO_PARTITION_VIEWS)
 	$(call eco_stage,$(ECO_TOP_BUILD),4_touchup,eco/touchup.tcl,top,$(ECO_TOP_ENV))
 
 $(ECO_TOP_BUILD)/6_final.odb: $(ECO_TOP_BUILD)/4_touchup.odb eco/final.tcl eco/banned.tcl

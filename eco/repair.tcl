@@ -49,6 +49,9 @@ puts "eco: $banned banned instances replaced, [llength [banned_instances $block]
 # The frozen layout extracted with the updated kit's rules. The router leaves routed nets
 # out of its global routes, so the resizer estimates the nets that it changes from
 # placement, and the extracted parasitics stay on all others.
+# The estimator must have run once before the top's far clock sinks can estimate a
+# single net.
+if {$level eq "top"} { estimate_parasitics -placement }
 foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
 est::set_parasitics_src placement
 # repair_timing would switch back to global routes once the design has wires, so it is
@@ -71,9 +74,11 @@ remove_fillers
 # so the extracted parasitics are read again after each pass and the repair goes on
 # until they show no setup miss. The resizer also offers other sizes as swaps, which are
 # undone and their cells held.
+set far_nets {}
 proc read_extracted {} {
-  global build corners
+  global build corners far_nets
   foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
+  foreach net $far_nets { est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]] }
 }
 
 proc worst_slack {side} {
@@ -231,12 +236,77 @@ if {$level eq "top"} {
   puts "eco: clock slew, [dict size $drivers] clock nets over 57 ps at TT, $swapped drivers taken to SLVT"
 }
 
+# FAR CLOCK SINKS
+# Where the faster driver is not enough (the far u_fmt registers, 60 um from their leaf),
+# the registers more than 40 um from their leaf buffer get a leaf of their own beside
+# them, driven from the same net as their old leaf, so that they keep their depth in the
+# tree, as in the frozen top's routed repair. The nets of the new leaf are routed again.
+set new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) eq "1"}]
+if {$level eq "top" && $new_cells} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set split 0
+  foreach {name entry} $drivers {
+    lassign $entry leaf worst
+    set net [[$leaf findITerm Y] getNet]
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set worst [expr {max($worst, [typical_slew [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]])}]
+    }
+    if {$worst <= 57} continue
+    lassign [[$leaf findITerm Y] getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > 40 * $micron} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set x 0
+    set y 0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set upper [[$leaf findITerm A] getNet]
+    set buffer_name eco_clock_far_[incr split]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $buffer_name]
+    $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $new_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    foreach iterm $far {
+      puts "eco: far clock sink [[$iterm getInst] getName] moved from [$net getName] to $buffer_name"
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    lappend far_nets $net $upper $new_net
+    puts [format "eco: %d registers of %s (%.1f ps at TT) moved to %s" [llength $far] [$net getName] $worst $buffer_name]
+  }
+  foreach net $far_nets {
+    est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]]
+  }
+  foreach net $far_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^(DFF|SDF|BUF)} [$master getName]]} continue
+      set slew [typical_slew [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]]
+      puts [format "eco: far clock sinks, %s/%s %.1f ps at TT (placement estimate)" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+    }
+  }
+}
+
 # NEW CELLS
 # Buffers and new sizes need their nets routed again, and the router then works through
 # the whole level: the partition's first ECO run took over 40 minutes for 11 buffers and
 # stopped with DRT-1231 on a pin that it had not touched. So they are only added when
 # ECO_NEW_CELLS is 1.
-set new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) eq "1"}]
 set slew_margin $::env(ECO_SLEW_MARGIN)
 if {$new_cells && [llength [slew_violators]] > 0} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin

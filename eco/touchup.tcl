@@ -13,14 +13,13 @@ set_wire_rc -clock -layer M5
 # EXTRACTED TIMING
 # The nets that the repair changed were estimated from placement, and their routed wires
 # can read slower (run G: -1.7 ps at SS behind an RVT gate that the estimate had passed).
-# The routed layout is extracted with the updated kit's rules, as in the final stage.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/4_touchup.spef
-
+# The routed layout was extracted with the updated kit's rules in a session of its own.
+# Run H extracted in this session and wrote the database after it, and nine M2 shapes of
+# that database were then missing from its GDS.
 proc read_extracted {} {
   global build
-  read_spef -corner slow $build/4_touchup.spef
-  read_spef -corner fast $build/4_touchup.spef
+  read_spef -corner slow $build/3_route.spef
+  read_spef -corner fast $build/3_route.spef
 }
 
 est::set_parasitics_src placement
