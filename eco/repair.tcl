@@ -49,15 +49,22 @@ puts "eco: $banned banned instances replaced, [llength [banned_instances $block]
 # The frozen layout extracted with the updated kit's rules. The router leaves routed nets
 # out of its global routes, so the resizer estimates the nets that it changes from
 # placement, and the extracted parasitics stay on all others.
-# The estimator must have run once before the top's far clock sinks can estimate a
-# single net.
-if {$level eq "top"} { estimate_parasitics -placement }
-foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
-est::set_parasitics_src placement
 # repair_timing would switch back to global routes once the design has wires, so it is
-# told that the design is not routed until the repairs are done.
-rename design_is_routed design_is_routed_odb
-proc design_is_routed {args} { return 0 }
+# told that the design is not routed until the repairs are done. At the top the
+# estimator must have run once before the far clock sinks can estimate a single net,
+# and it runs in the order of the frozen top's routed repair.
+if {$level eq "top"} {
+  est::set_parasitics_src placement
+  rename design_is_routed design_is_routed_odb
+  proc design_is_routed {args} { return 0 }
+  estimate_parasitics -placement
+  foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
+} else {
+  foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
+  est::set_parasitics_src placement
+  rename design_is_routed design_is_routed_odb
+  proc design_is_routed {args} { return 0 }
+}
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 puts "eco: frozen layout on the updated kit"
