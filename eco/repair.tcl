@@ -49,22 +49,12 @@ puts "eco: $banned banned instances replaced, [llength [banned_instances $block]
 # The frozen layout extracted with the updated kit's rules. The router leaves routed nets
 # out of its global routes, so the resizer estimates the nets that it changes from
 # placement, and the extracted parasitics stay on all others.
+foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
+est::set_parasitics_src placement
 # repair_timing would switch back to global routes once the design has wires, so it is
-# told that the design is not routed until the repairs are done. At the top the
-# estimator must have run once before the far clock sinks can estimate a single net,
-# and it runs in the order of the frozen top's routed repair.
-if {$level eq "top"} {
-  est::set_parasitics_src placement
-  rename design_is_routed design_is_routed_odb
-  proc design_is_routed {args} { return 0 }
-  estimate_parasitics -placement
-  foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
-} else {
-  foreach corner $corners { read_spef -corner $corner $build/1_frozen.spef }
-  est::set_parasitics_src placement
-  rename design_is_routed design_is_routed_odb
-  proc design_is_routed {args} { return 0 }
-}
+# told that the design is not routed until the repairs are done.
+rename design_is_routed design_is_routed_odb
+proc design_is_routed {args} { return 0 }
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 puts "eco: frozen layout on the updated kit"
@@ -243,12 +233,23 @@ if {$level eq "top"} {
   puts "eco: clock slew, [dict size $drivers] clock nets over 57 ps at TT, $swapped drivers taken to SLVT"
 }
 
+# NEW CELLS
+# Buffers and new sizes need their nets routed again, and the router then works through
+# the whole level: the partition's first ECO run took over 40 minutes for 11 buffers and
+# stopped with DRT-1231 on a pin that it had not touched. So they are only added when
+# ECO_NEW_CELLS is 1.
+set new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) eq "1"}]
+set slew_margin $::env(ECO_SLEW_MARGIN)
+if {$new_cells} {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
+
 # FAR CLOCK SINKS
 # Where the faster driver is not enough (the far u_fmt registers, 60 um from their leaf),
 # the registers more than 40 um from their leaf buffer get a leaf of their own beside
 # them, driven from the same net as their old leaf, so that they keep their depth in the
 # tree, as in the frozen top's routed repair. The nets of the new leaf are routed again.
-set new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) eq "1"}]
+# The resizer's estimator, which estimates them, has run in the slew repair above.
 if {$level eq "top" && $new_cells} {
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set split 0
@@ -309,15 +310,6 @@ if {$level eq "top" && $new_cells} {
   }
 }
 
-# NEW CELLS
-# Buffers and new sizes need their nets routed again, and the router then works through
-# the whole level: the partition's first ECO run took over 40 minutes for 11 buffers and
-# stopped with DRT-1231 on a pin that it had not touched. So they are only added when
-# ECO_NEW_CELLS is 1.
-set slew_margin $::env(ECO_SLEW_MARGIN)
-if {$new_cells && [llength [slew_violators]] > 0} {
-  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-}
 
 # CLOCK GATE ENABLES
 # As in the top's routed repair: a clock gate whose enable misses gets a BUFx4 in front
