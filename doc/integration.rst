@@ -370,4 +370,14 @@ ECO views, since only they are timed and extracted on the updated kit. The
 frozen views are kept for comparison and match the installed kit only. The
 ECO's method is described in ``runs/012_kit_update_eco.rst``, and its
 figures on the signed-off frozen levels (runs 039 and 041) and their
-sign-off in ``runs/013_routed_repair_and_eco.rst``.
+sign-off in ``runs/013_routed_repair_and_eco.rst`` and
+``runs/014_clean_signoff_and_eco_round.rst``.
+
+Two changes of the second ECO round matter to integration:
+
+- The partition ECO drives ``mv_valid`` about 62 ps earlier at SS than the
+  frozen partition (four cells of its output path went to SLVT), so its
+  view is not the frozen one at that pin.
+- In the top ECO, five ``u_fmt.res_out_data`` registers hang on a leaf
+  buffer of their own (``eco_clock_far_1``), at the same depth of the tree
+  as before.

@@ -92,3 +92,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 044,2026-12-24,fb8af0b,tcm_top_eco,ECO start (updated kit),-47.78,-1727.70,2.83,,,,,013_routed_repair_and_eco.rst
 044,2026-12-24,fb8af0b,tcm_top_eco,ECO repair,2.88,0.00,5.57,,,,,013_routed_repair_and_eco.rst
 044,2026-12-24,fb8af0b,tcm_top_eco,ECO route and final,-16.06,-16.06,5.29,,0,,,013_routed_repair_and_eco.rst
+045,2026-12-25,053c6c1,tcm_search,sign-off (make signoff in a clean clone),10.38,0.00,2.00,,0,6112,,014_clean_signoff_and_eco_round.rst
+046,2026-12-25,ea392d7,tcm_search_eco,sign-off,0.15,0.00,0.38,,0,6112,,014_clean_signoff_and_eco_round.rst
+047,2026-12-25,ad66764,tcm_search_eco,detailed route (new cells),,,,,1201,,,014_clean_signoff_and_eco_round.rst
+048,2026-12-25,05503f0,tcm_top_eco,ECO route and final,-1.68,-1.68,9.84,,0,,,014_clean_signoff_and_eco_round.rst
+049,2026-12-25,5b59b90,tcm_top_eco,touch-up,0.20,0.00,9.84,,,,,014_clean_signoff_and_eco_round.rst
+050,2026-12-25,bdd2eef,tcm_top_eco,ECO repair,20.00,0.00,10.02,,,,,014_clean_signoff_and_eco_round.rst
+050,2026-12-25,bdd2eef,tcm_top_eco,touch-up,0.24,0.00,9.84,,0,,,014_clean_signoff_and_eco_round.rst
+050,2026-12-25,bdd2eef,tcm_top_eco,sign-off,0.24,0.00,4.37,,0,3091,,014_clean_signoff_and_eco_round.rst

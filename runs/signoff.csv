@@ -12,6 +12,20 @@ tcm_search,setup_slack_ns,0.010383
 tcm_search,synth_cells,37464
 tcm_search,timed_endpoints,24602
 tcm_search,wire_length_um,311926
+tcm_search_eco,bench_cycles_per_block,1217
+tcm_search_eco,cell_area_um2,6111.53
+tcm_search_eco,core_area_um2,18156.6
+tcm_search_eco,die_area_um2,18438.5
+tcm_search_eco,eco_changed_cells,125
+tcm_search_eco,excepted_endpoints,0
+tcm_search_eco,exceptions,2
+tcm_search_eco,hold_slack_ns,0.000379
+tcm_search_eco,period_ns,0.909
+tcm_search_eco,power_mw,56.2274
+tcm_search_eco,setup_slack_ns,0.00015
+tcm_search_eco,synth_cells,37464
+tcm_search_eco,timed_endpoints,24602
+tcm_search_eco,wire_length_um,311926
 tcm_top,bench_cycles_per_block,1217
 tcm_top,cell_area_um2,3081.4
 tcm_top,core_area_um2,107173
@@ -26,17 +40,18 @@ tcm_top,setup_slack_ns,0.003299
 tcm_top,synth_cells,11725
 tcm_top,timed_endpoints,21003
 tcm_top,wire_length_um,328330
-tcm_search_eco,bench_cycles_per_block,1217
-tcm_search_eco,cell_area_um2,6111.53
-tcm_search_eco,core_area_um2,18156.6
-tcm_search_eco,die_area_um2,18438.5
-tcm_search_eco,eco_changed_cells,121
-tcm_search_eco,excepted_endpoints,0
-tcm_search_eco,exceptions,2
-tcm_search_eco,hold_slack_ns,0.000379
-tcm_search_eco,period_ns,0.909
-tcm_search_eco,power_mw,56.2274
-tcm_search_eco,setup_slack_ns,0.00015
-tcm_search_eco,synth_cells,37464
-tcm_search_eco,timed_endpoints,24602
-tcm_search_eco,wire_length_um,311926
+tcm_top_eco,bench_cycles_per_block,1217
+tcm_top_eco,cell_area_um2,3090.6
+tcm_top_eco,core_area_um2,107173
+tcm_top_eco,die_area_um2,107607
+tcm_top_eco,eco_changed_cells,138
+tcm_top_eco,excepted_endpoints,8
+tcm_top_eco,exceptions,11
+tcm_top_eco,hold_slack_ns,0.00437
+tcm_top_eco,max_delays_ns,2.727
+tcm_top_eco,period_ns,0.909
+tcm_top_eco,power_mw,244.169
+tcm_top_eco,setup_slack_ns,0.00024
+tcm_top_eco,synth_cells,11725
+tcm_top_eco,timed_endpoints,21003
+tcm_top_eco,wire_length_um,328100
