@@ -22,30 +22,43 @@ strip, and the two 256x64 buffers in the east strip. Both are drawn by
 
 ## Status
 
-**Both frozen levels are signed off.** The partition `tcm_search` is run 039
-(scripts of ef79ee4), SIGNOFF PASS with 28 checks. The top `tcm_top` is run
-041 (scripts of d384ce3, on run 039's views), SIGNOFF PASS with 29 checks and
-its record written. Every own check passes on this hierarchy except the
-top's scan-chain balance: flat timing in
-both modes at SS and FF, scan shift through all 40 chains, the four-state
-reset simulation, both floorplan checks, SLVT share, gated share and the IR
-drop of both levels added. Run 041 is run 040 with a repair on the routed
-wires, a second detailed route and a flavour touch-up (`flow/top/repair.tcl`,
-`reroute.tcl`, `touchup.tcl`).
+**Both frozen levels are signed off, and one `make signoff` in a clean
+clone rebuilt and signed them off again.** The partition `tcm_search` is
+run 039 (scripts of ef79ee4), SIGNOFF PASS with 28 checks. The top
+`tcm_top` is run 041 (scripts of d384ce3, on run 039's views), SIGNOFF
+PASS with 29 checks and its record written. Run 045 is `make signoff` in a
+clean clone at commit 053c6c1, with an empty build folder and an empty
+home (4 h 59 min). It gave SIGNOFF PASS for `tcm_search` (29 checks) and
+`tcm_top` (30 checks), each with its record check comparing the committed
+figures, and every own check of the frozen hierarchy passed on it with the
+figures of runs 039 and 041. Its ECO levels, on that commit's scripts, were
+those of runs 042 and 044, so its last step, flat timing on that ECO
+hierarchy, failed as on run 044. Every own check passes on runs 039 and 041
+except the top's scan-chain balance: flat timing in both modes at SS and
+FF, scan shift through all 40 chains, the four-state reset simulation,
+both floorplan checks, SLVT share, gated share and the IR drop of both
+levels added.
 
-**The kit-update ECO is open.** The partition ECO (run 042, flavour swaps
-only) passes every check but one: three pins at 0.328 ns against the
-0.32 ns slew limit at SS. The top ECO (run 044, scripts of fb8af0b) gives
-SIGNOFF FAIL: setup -16.1 ps at SS on one endpoint, clock slew 61.3 ps at
-TT, a gate-level simulation with one handshake error in every run, and two
-frozen items (two moved cells, four clock buffers added). Flat timing on
-the ECO hierarchy misses hold by 16.5 ps.
+**The kit-update ECO is open on one item.** The partition ECO (run 046,
+commit ea392d7, 125 flavour swaps, 0.30%) passes every check but slew:
+three pins at 0.328 ns against 0.32 ns at SS behind a scan flop, which
+three attempts (flavour swaps, and buffers in runs 043 and 047, whose
+second detailed routes did not converge) have missed. Its report is
+SIGNOFF OPEN. The top ECO (run 050, commit bdd2eef, on run 046's views,
+217 cells changed, 1.05%) passes every check of its own and has its record
+written: setup +0.24 ps at SS, hold +4.4 ps at FF, clock slew 56.0 ps at TT,
+DRC, LVS and routing clean, and the gate-level simulation passes. Its report
+is SIGNOFF OPEN only because its levels check reads the partition ECO's open
+report. The own checks pass on the ECO
+hierarchy of runs 046 and 050: flat timing in both modes at SS and FF,
+scan shift through all 40 chains, SLVT share, gated share, change count
+and IR sum.
 
-These runs were built stage by stage in this build folder, each stage
-restarted from the one whose inputs changed. No `make signoff` has yet run
-in a clean clone on these scripts; run 031 was the last. The records are
-runs/011_clock_layers_and_views.rst and runs/013_routed_repair_and_eco.rst,
-and `runs/runs.csv` gives each run's commit.
+The ECO runs were built stage by stage from snapshots of the named commits,
+each with the frozen databases of runs 039 and 041. The records are
+runs/013_routed_repair_and_eco.rst and
+runs/014_clean_signoff_and_eco_round.rst, and `runs/runs.csv` gives each
+run's commit.
 
 **RTL freeze: commit cfa79ea.** From here on an RTL change needs a reason
 from a report, a review finding or a failing test. The outlines, fixed at
@@ -76,24 +89,22 @@ freeze, are 82.08 x 224.64 um (18,438 um2) for the partition and
 | top outline | about 1.5:1 | 401.76 x 267.84 um, 1.50 | fixed at freeze |
 | channels between partitions | at most 10 um | 4.32 um | `make top-check` |
 | kit update | bans and +12% wire capacitance, checked | 33 SLVT sequential cells and 3 multi-bit SLVT flops a corner, FAx1, XOR2xp5 and XNOR2xp5 removed; M2 to M5 capacitance x1.12 in layer RC and rules | `make kit-check` (in CI) |
-| ECO change count | at most 10% per level | partition 121 flavour swaps (0.29%); top 362 of 20,673 (1.75%: 61 added, 5 resized, 240 flavour swaps, 56 rewired); no banned instance at either level | runs 042 and 044, `make eco-count` |
-| ECO sign-off | SIGNOFF PASS | partition ECO: SIGNOFF OPEN, slew 0.328 ns on 3 pins; top ECO: SIGNOFF FAIL, setup -16.1 ps, clock slew 61.3 ps, gate-level simulation and two frozen items fail | runs 042 and 044 |
+| ECO change count | at most 10% per level | partition 125 flavour swaps of 42,321 (0.30%); top 217 of 20,673 (1.05%: 67 added, 1 resized, 70 flavour swaps, 79 rewired, none moved or removed); no banned instance at either level | runs 046 and 050, `make eco-count` |
+| ECO sign-off | SIGNOFF PASS | partition ECO: SIGNOFF OPEN, slew 0.328 ns on 3 pins, the rest passes; top ECO: SIGNOFF OPEN on its levels check alone (setup +0.24 ps, hold +4.4 ps, clock slew 56.0 ps, frozen items within `except`) | runs 046 and 050 |
+| own checks on the ECO hierarchy | all pass | flat timing (func SS +0.2 ps, FF hold +0.3 ps, loop 6 cycles), 40 chains shifted, SLVT, gated share 94.15% and 93.78%, IR sum VDD 1.66% and VSS 1.88% (estimate) | runs 046 and 050 |
 
-Closed: both frozen levels (SIGNOFF PASS), the function at both levels,
-flat timing, the IR drop of both levels added, the kit update and its
-check, and the own checks of scan shift, reset simulation, clock-gated
-share, SLVT share and floorplan. Open, each in `signoff/pending` with its
-figure:
+Closed: both frozen levels (SIGNOFF PASS, and again from one `make signoff`
+in a clean clone), the function at both levels, flat timing, the IR drop of
+both levels added, the kit update and its check, the top ECO's own checks,
+and the own checks of scan shift, reset simulation, clock-gated share, SLVT
+share and floorplan on both hierarchies. Open, each in `signoff/pending`
+with its figure:
 
 - The partition ECO's slew: three pins 8 ps over the limit behind the scan
   flop `u_aligner.window_source[21]`, which may not go to SLVT. A buffer
-  there fixes it, but the ECO's second detailed route of the partition with
-  new cells ended with 277 spacing violations (run 043).
-- The top ECO (run 044): setup -16.1 ps from `u_search0/mv_valid` into the
-  predictor's read index, clock slew 61.3 ps on five far result registers,
-  flat hold -16.5 ps into `u_pred.g_part[2].left_saved`, the failing
-  gate-level simulation (cause not found), and the frozen placement and
-  clock tree. A second ECO round on the rerouted wires is the next step.
+  there fixes it, but the partition's second detailed route with new cells
+  did not converge in two attempts (runs 043 and 047), so three attempts
+  have missed it. The top ECO's levels check is open on this alone.
 - The top's scan chains balance within each clock root only (97 flops on
   the ctrl root). A lockup-latch stitch balances them but cost placement
   220 ps and is held back.
@@ -107,13 +118,13 @@ figure:
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The frozen levels pass (runs 039 and 041),
-but neither ECO level does, so `signoff run --release` was not run at any
-level. The latest candidate is commit fb8af0b, whose scripts built runs 041
-to 044. The hand-off views of the frozen levels were built (`make
-handoff-search handoff-top`); those of the ECO levels were not built for
-these runs. The
-items that stop the release are the open rows above and in
+Release 1.0 is not signed off. The frozen levels pass (runs 039 and 041, and
+run 045 from a clean clone), and the top ECO passes every check of its own
+(run 050), but the partition ECO is open on slew, so `signoff run --release`
+was not run at any level. The candidate is the commit of this README, whose
+ECO scripts are those of bdd2eef, which built runs 046 and 050. The hand-off views of the frozen and ECO
+levels build in `make signoff` (run 045, on the ECO scripts of 053c6c1).
+The items that stop the release are the open rows above and in
 `signoff/pending`.
 
 ## Running
@@ -127,7 +138,7 @@ Python 3.11 with NumPy.
     make function      # bench, coverage and mutants at both levels
     make search-final  # partition: synthesis to GDS and one timing view per corner
     make top-final     # top: synthesis to GDS
-    make signoff       # both levels to GDS, the ECO levels, the sign-off command on each, the own checks, hand-off views
+    make signoff       # all four levels, the sign-off command on each, the own checks and hand-off views, in branches logged in build/signoff_logs
     make kit kit-check # the updated kit under build/kit and its check
     make search-eco top-eco  # the ECO of each level on the frozen databases and the updated kit
     make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in build/handoff
