@@ -71,8 +71,8 @@ freeze, are 82.08 x 224.64 um (18,438 um2) for the partition and
 | bench runs on RTL, both levels | all pass | top 17 of 17, partition 15 of 15, and the extra `held_results` run | runs 041 and 039 sign-off |
 | line and branch coverage | 90% | top 99.9% and 98.9%, partition 99.8% and 99.3% | runs 041 and 039 sign-off |
 | mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, partition 30 of 30 and 19 of 20; survivors in doc/verification.rst | runs 041 and 039 sign-off |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | run 039 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | run 041 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; 29 with its record compared in the clean clone | runs 039 and 045 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; 30 with its record compared in the clean clone | runs 041 and 045 |
 | partition setup and hold, SS and FF, OCV 5% | met | setup +10.4 ps (SS), hold +2.0 ps (FF), both modes | run 039 |
 | top setup and hold, SS and FF, OCV 5% | met | setup +3.3 ps (SS), hold +7.0 ps (FF, func), +4.7 ps (FF, shift) | run 041 |
 | slew | 0.32 ns | partition 0.318 ns at SS; top 0.288 ns at SS | runs 039 and 041 |
