@@ -12,10 +12,8 @@ ECO_ROUTE_THREADS ?= 8
 
 # 1 lets the repair add buffers and new sizes, whose nets are then routed again; 0 keeps
 # it to flavour swaps, which keep every wire. On run 039 flavour swaps left three pins
-# of the partition 8 ps over the slew limit behind a scan flop, which has no SLVT twin,
-# but with new cells the router's second pass over the partition ended with 277
-# spacing violations after 64 iterations (55 minutes). The top's reroute converged.
-ECO_SEARCH_NEW_CELLS ?= 0
+# of the partition 8 ps over the slew limit behind a scan flop, which may not go to SLVT.
+ECO_SEARCH_NEW_CELLS ?= 1
 ECO_TOP_NEW_CELLS ?= 1
 
 # Margin in percent of the slew and capacitance repair with new cells. With 5 % the

@@ -397,8 +397,10 @@ if {$new_cells} {
 # the shift enable is left free, as in its frozen flow, so that the paths of shift mode
 # get their delay too. The partition's shift hold equals its functional hold.
 # The top keeps the 10 ps of its frozen flow, since its views of the partitions read
-# hold at their outputs more kindly than flat timing does.
-set hold_margin [expr {$level eq "top" ? 10 : 5}]
+# hold at their outputs more kindly than flat timing does. The partition takes 10 ps
+# too: its kept clock wires gain coupling from the new routes, and in run 052 a scan
+# path that the repair read at +5.9 ps at FF came out of the route at -0.06 ps.
+set hold_margin 10
 if {$level eq "top"} { unset_case_analysis [get_ports scan_en] }
 if {$new_cells && [worst_slack min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin

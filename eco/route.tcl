@@ -15,6 +15,23 @@ proc unrouted_nets {block} {
   return $nets
 }
 
+# KEPT CLOCK WIRES
+# The router checks the kept wires of a clock net against its non-default rule, and reads
+# the frozen clock wires where they leave a pin on M1 and M2 beside the rails as spacing
+# violations (254 over the partition with one net destroyed, all clock nets against VDD
+# or VSS), which the layout's own rules pass. It then rips up and routes again the whole
+# level, which in the partition never converged (runs 043 and 047). Nets that keep their
+# wires are given to the router without their rule, so that only the new nets are routed,
+# and take it back afterwards.
+set kept_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+  lappend kept_rules $net $rule
+  $net setNonDefaultRule NULL
+}
+puts "eco: [expr {[llength $kept_rules] / 2}] routed nets without their rule while the router runs"
+
 # The router can stop with DRT-1231 on a pin of a net that was not touched. That net
 # loses its wires too and the route runs again, up to twice.
 set unrouted [llength [unrouted_nets $block]]
@@ -32,10 +49,12 @@ for {set attempt 0} {$unrouted > 0 && $attempt < 3} {incr attempt} {
     set net [[$inst findITerm [file tail $pin]] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      foreach {kept rule} $kept_rules { if {$kept eq $net} { $net setNonDefaultRule $rule } }
       puts "eco: wires of [$net getName] destroyed for $pin"
     }
   }
 }
+foreach {net rule} $kept_rules { $net setNonDefaultRule $rule }
 report_wire_length -detailed_route -summary
 puts "eco: [llength [unrouted_nets $block]] signal nets without wires"
 
