@@ -13,19 +13,19 @@ tcm_search,synth_cells,37464
 tcm_search,timed_endpoints,24602
 tcm_search,wire_length_um,311926
 tcm_search_eco,bench_cycles_per_block,1217
-tcm_search_eco,cell_area_um2,6111.53
+tcm_search_eco,cell_area_um2,6115.62
 tcm_search_eco,core_area_um2,18156.6
 tcm_search_eco,die_area_um2,18438.5
-tcm_search_eco,eco_changed_cells,125
+tcm_search_eco,eco_changed_cells,156
 tcm_search_eco,excepted_endpoints,0
 tcm_search_eco,exceptions,2
-tcm_search_eco,hold_slack_ns,0.000379
+tcm_search_eco,hold_slack_ns,0.00968
 tcm_search_eco,period_ns,0.909
-tcm_search_eco,power_mw,56.2274
-tcm_search_eco,setup_slack_ns,0.00015
+tcm_search_eco,power_mw,56.2266
+tcm_search_eco,setup_slack_ns,0.000286
 tcm_search_eco,synth_cells,37464
 tcm_search_eco,timed_endpoints,24602
-tcm_search_eco,wire_length_um,311926
+tcm_search_eco,wire_length_um,311777
 tcm_top,bench_cycles_per_block,1217
 tcm_top,cell_area_um2,3081.4
 tcm_top,core_area_um2,107173
