@@ -364,4 +364,4 @@ test has not been run yet, the status column says so.
      - No level had a record row.
      - Each clean run is recorded with ``--record``.
      - ``runs/signoff.csv``: partition run 039, top run 041, partition ECO
-       run 042.
+       run 053, top ECO run 054.

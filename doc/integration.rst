@@ -371,9 +371,10 @@ frozen views are kept for comparison and match the installed kit only. The
 ECO's method is described in ``runs/012_kit_update_eco.rst``, and its
 figures on the signed-off frozen levels (runs 039 and 041) and their
 sign-off in ``runs/013_routed_repair_and_eco.rst`` and
-``runs/014_clean_signoff_and_eco_round.rst``.
+``runs/014_clean_signoff_and_eco_round.rst``, and the runs that sign off
+both ECO levels in ``runs/015_eco_reroute_and_pass.rst``.
 
-Two changes of the second ECO round matter to integration:
+Three changes of the ECO rounds matter to integration:
 
 - The partition ECO drives ``mv_valid`` about 62 ps earlier at SS than the
   frozen partition (four cells of its output path went to SLVT), so its
@@ -381,3 +382,7 @@ Two changes of the second ECO round matter to integration:
 - In the top ECO, five ``u_fmt.res_out_data`` registers hang on a leaf
   buffer of their own (``eco_clock_far_1``), at the same depth of the tree
   as before.
+- The partition ECO adds 28 cells (slew, hold and setup buffers) and
+  routes their nets again, so its layout, abstract and SPEF differ from the
+  frozen partition's inside the outline. Pins, outline and macros are
+  unchanged.

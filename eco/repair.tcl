@@ -398,8 +398,9 @@ if {$new_cells} {
 # get their delay too. The partition's shift hold equals its functional hold.
 # The top keeps the 10 ps of its frozen flow, since its views of the partitions read
 # hold at their outputs more kindly than flat timing does. The partition takes 10 ps
-# too: its kept clock wires gain coupling from the new routes, and in run 052 a scan
-# path that the repair read at +5.9 ps at FF came out of the route at -0.06 ps.
+# too: its kept clock wires gain coupling from the new routes. In run 052 the repair
+# left every hold path at +5.9 ps or more at FF, and one scan path came out of the
+# route at -0.06 ps, its capturing register clocked 0.4 ps later than before.
 set hold_margin 10
 if {$level eq "top"} { unset_case_analysis [get_ports scan_en] }
 if {$new_cells && [worst_slack min] < $hold_margin} {

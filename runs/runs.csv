@@ -100,3 +100,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 050,2026-12-25,bdd2eef,tcm_top_eco,ECO repair,20.00,0.00,10.02,,,,,014_clean_signoff_and_eco_round.rst
 050,2026-12-25,bdd2eef,tcm_top_eco,touch-up,0.24,0.00,9.84,,0,,,014_clean_signoff_and_eco_round.rst
 050,2026-12-25,bdd2eef,tcm_top_eco,sign-off,0.24,0.00,4.37,,0,3091,,014_clean_signoff_and_eco_round.rst
+052,2026-12-25,0ef5e65,tcm_search_eco,detailed route (new cells; router change of 854805c),,,,,0,,,015_eco_reroute_and_pass.rst
+052,2026-12-25,0ef5e65,tcm_search_eco,sign-off (hold margin 5 ps),0.50,0.00,-0.06,,0,6115,,015_eco_reroute_and_pass.rst
+053,2026-12-25,854805c,tcm_search_eco,detailed route (new cells),,,,,0,,,015_eco_reroute_and_pass.rst
+053,2026-12-25,854805c,tcm_search_eco,sign-off,0.29,0.00,9.68,,0,6116,,015_eco_reroute_and_pass.rst
+054,2026-12-25,854805c,tcm_top_eco,touch-up,0.45,0.00,6.97,,0,,,015_eco_reroute_and_pass.rst
+054,2026-12-25,854805c,tcm_top_eco,sign-off,0.45,0.00,5.10,,0,3091,,015_eco_reroute_and_pass.rst

@@ -47,11 +47,11 @@ tcm_top_eco,die_area_um2,107607
 tcm_top_eco,eco_changed_cells,138
 tcm_top_eco,excepted_endpoints,8
 tcm_top_eco,exceptions,11
-tcm_top_eco,hold_slack_ns,0.00437
+tcm_top_eco,hold_slack_ns,0.005102
 tcm_top_eco,max_delays_ns,2.727
 tcm_top_eco,period_ns,0.909
 tcm_top_eco,power_mw,244.169
-tcm_top_eco,setup_slack_ns,0.00024
+tcm_top_eco,setup_slack_ns,0.000453
 tcm_top_eco,synth_cells,11725
 tcm_top_eco,timed_endpoints,21003
-tcm_top_eco,wire_length_um,328100
+tcm_top_eco,wire_length_um,328104
