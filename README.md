@@ -39,26 +39,29 @@ FF, scan shift through all 40 chains, the four-state reset simulation,
 both floorplan checks, SLVT share, gated share and the IR drop of both
 levels added.
 
-**The kit-update ECO is open on one item.** The partition ECO (run 046,
-commit ea392d7, 125 flavour swaps, 0.30%) passes every check but slew:
-three pins at 0.328 ns against 0.32 ns at SS behind a scan flop, which
-three attempts (flavour swaps, and buffers in runs 043 and 047, whose
-second detailed routes did not converge) have missed. Its report is
-SIGNOFF OPEN. The top ECO (run 050, commit bdd2eef, on run 046's views,
-217 cells changed, 1.05%) passes every check of its own and has its record
-written: setup +0.24 ps at SS, hold +4.4 ps at FF, clock slew 56.0 ps at TT,
-DRC, LVS and routing clean, and the gate-level simulation passes. Its report
-is SIGNOFF OPEN only because its levels check reads the partition ECO's open
-report. The own checks pass on the ECO
-hierarchy of runs 046 and 050: flat timing in both modes at SS and FF,
-scan shift through all 40 chains, SLVT share, gated share, change count
-and IR sum.
+**Both ECO levels are signed off in runs built stage by stage, and no
+clean `make signoff` has yet run on their scripts.** The partition ECO
+(run 053, scripts of 854805c) adds nine slew buffers and two hold buffers
+beside 128 flavour swaps (181 cells changed, 0.43%) and is SIGNOFF PASS
+with 29 checks and its record written: setup +0.29 ps at SS, hold +9.7 ps
+at FF, slew 0.319 ns. Its earlier runs with buffers had failed in the
+detailed route, because the router read the frozen clock wires beside the
+rails as spacing violations of the clock rule and routed the whole
+partition again. The ECO's router now leaves the kept wires alone
+(runs/015_eco_reroute_and_pass.rst). The top ECO (run 054, same scripts,
+on run 053's views, 217 cells changed, 1.05%) is SIGNOFF PASS with 30
+checks and its record written: setup +0.45 ps at SS, hold +5.1 ps at FF,
+clock slew 55.0 ps at TT, DRC, LVS and routing clean, gate-level
+simulation passing, frozen items within `except`, and its levels check
+reading the partition ECO's PASS. The own checks pass on the ECO hierarchy
+of runs 053 and 054: flat timing in both modes at SS and FF, scan shift
+through all 40 chains, SLVT share, gated share, change count and IR sum.
+Both ECO levels' hand-off views were built from these runs.
 
-The ECO runs were built stage by stage from snapshots of the named commits,
-each with the frozen databases of runs 039 and 041. The records are
-runs/013_routed_repair_and_eco.rst and
-runs/014_clean_signoff_and_eco_round.rst, and `runs/runs.csv` gives each
-run's commit.
+Runs 052 to 054 were built from snapshots, each with the frozen databases
+of runs 039 and 041, and `runs/runs.csv` gives each run's commit. Run 051,
+a second `make signoff` in a clean clone (of 0ef5e65), began before the
+router change, so its ECO levels repeat runs 046 and 050.
 
 **RTL freeze: commit cfa79ea.** From here on an RTL change needs a reason
 from a report, a review finding or a failing test. The outlines, fixed at
@@ -89,25 +92,22 @@ freeze, are 82.08 x 224.64 um (18,438 um2) for the partition and
 | top outline | about 1.5:1 | 401.76 x 267.84 um, 1.50 | fixed at freeze |
 | channels between partitions | at most 10 um | 4.32 um | `make top-check` |
 | kit update | bans and +12% wire capacitance, checked | 33 SLVT sequential cells and 3 multi-bit SLVT flops a corner, FAx1, XOR2xp5 and XNOR2xp5 removed; M2 to M5 capacitance x1.12 in layer RC and rules | `make kit-check` (in CI) |
-| ECO change count | at most 10% per level | partition 125 flavour swaps of 42,321 (0.30%); top 217 of 20,673 (1.05%: 67 added, 1 resized, 70 flavour swaps, 79 rewired, none moved or removed); no banned instance at either level | runs 046 and 050, `make eco-count` |
-| ECO sign-off | SIGNOFF PASS | partition ECO: SIGNOFF OPEN, slew 0.328 ns on 3 pins, the rest passes; top ECO: SIGNOFF OPEN on its levels check alone (setup +0.24 ps, hold +4.4 ps, clock slew 56.0 ps, frozen items within `except`) | runs 046 and 050 |
-| own checks on the ECO hierarchy | all pass | flat timing (func SS +0.2 ps, FF hold +0.3 ps, loop 6 cycles), 40 chains shifted, SLVT, gated share 94.15% and 93.78%, IR sum VDD 1.66% and VSS 1.88% (estimate) | runs 046 and 050 |
+| ECO change count | at most 10% per level | partition 181 of 42,321 (0.43%: 28 added, 128 flavour swaps, 25 rewired); top 217 of 20,673 (1.05%: 67 added, 1 resized, 70 flavour swaps, 79 rewired); none moved or removed, no banned instance at either level | runs 053 and 054, `make eco-count` |
+| ECO sign-off | SIGNOFF PASS | **partition ECO SIGNOFF PASS**, 29 checks (setup +0.29 ps, hold +9.7 ps, slew 0.319 ns); **top ECO SIGNOFF PASS**, 30 checks (setup +0.45 ps, hold +5.1 ps, clock slew 55.0 ps, frozen items within `except`); not yet from one clean `make signoff` | runs 053 and 054 |
+| own checks on the ECO hierarchy | all pass | flat timing (func SS +0.5 ps, FF hold +7.0 ps, loop 6 cycles), 40 chains shifted, SLVT, gated share 94.15% and 93.78%, IR sum VDD 1.66% and VSS 1.88% (estimate) | runs 053 and 054 |
 
 Closed: both frozen levels (SIGNOFF PASS, and again from one `make signoff`
-in a clean clone), the function at both levels, flat timing, the IR drop of
-both levels added, the kit update and its check, the top ECO's own checks,
+in a clean clone), both ECO levels (SIGNOFF PASS in runs 053 and 054), the
+function at both levels, flat timing on both hierarchies, the IR drop of
+both levels added, the kit update and its check, the ECO's change count,
 and the own checks of scan shift, reset simulation, clock-gated share, SLVT
-share and floorplan on both hierarchies. Open, each in `signoff/pending`
-with its figure:
+share and floorplan on both hierarchies. Open:
 
-- The partition ECO's slew: three pins 8 ps over the limit behind the scan
-  flop `u_aligner.window_source[21]`, which may not go to SLVT. A buffer
-  there fixes it, but the partition's second detailed route with new cells
-  did not converge in two attempts (runs 043 and 047), so three attempts
-  have missed it. The top ECO's levels check is open on this alone.
+- One `make signoff` in a clean clone on the ECO scripts of 854805c, which
+  must give SIGNOFF PASS at all four levels before the release.
 - The top's scan chains balance within each clock root only (97 flops on
   the ctrl root). A lockup-latch stitch balances them but cost placement
-  220 ps and is held back.
+  220 ps and is held back. It stands in `signoff/pending`.
 - The top carries 5,818 hold buffers, more than the aim of well under half
   of run 035's 5,218 (review findings C1 and C2).
 - Frames narrower than 11 blocks take over 1,300 cycles a block counted
@@ -118,14 +118,15 @@ with its figure:
 
 ## Release 1.0
 
-Release 1.0 is not signed off. The frozen levels pass (runs 039 and 041, and
-run 045 from a clean clone), and the top ECO passes every check of its own
-(run 050), but the partition ECO is open on slew, so `signoff run --release`
-was not run at any level. The candidate is the commit of this README, whose
-ECO scripts are those of bdd2eef, which built runs 046 and 050. The hand-off views of the frozen and ECO
-levels build in `make signoff` (run 045, on the ECO scripts of 053c6c1).
-The items that stop the release are the open rows above and in
-`signoff/pending`.
+Release 1.0 is not signed off. Every level has passed sign-off: the frozen
+levels in runs 039 and 041 and from a clean clone (run 045), the ECO levels
+in runs 053 and 054, built from snapshots. The release needs the four
+levels to pass in one `make signoff` in a clean clone of one commit, and
+then `signoff run --release` at each level. Neither has run on the ECO
+scripts of 854805c, so `signoff run --release` was not run. The candidate
+is the commit of this README. The hand-off views of the frozen levels
+build in `make signoff` (runs 045 and 051), and those of the ECO levels
+were built from runs 053 and 054.
 
 ## Running
 
