@@ -6,7 +6,8 @@ The partition ECO had been open on one slew item after three attempts
 the scan flop ``u_aligner.window_source[21]``, which may not go to SLVT.
 A buffer fixes it, but each run that added cells ended in a detailed route
 of the whole partition that did not converge. This record covers the cause
-of that, the fix, and the ECO levels that followed. The frozen databases
+of that, the fix, the ECO levels that followed, and a second ``make signoff``
+in a clean clone. The frozen databases
 are runs 039 and 041 throughout, and thread counts stayed pinned (four a
 stage, eight a detailed route, four a sign-off). The commit messages call
 runs 052 to 054 J, K and L.
@@ -138,6 +139,40 @@ VSS 0.54% + 1.34% = 1.88%, estimates on the typical-only SRAM views). The
 hand-off views of both ECO levels were built from these runs
 (``make handoff-search-eco handoff-top-eco``).
 
+A second make signoff in a clean clone
+--------------------------------------
+
+Run 051 is ``make signoff`` in a clean clone of 0ef5e65 with an empty
+build folder and home, from 06:36 to 10:51 (4 h 15 min), started before
+the router change:
+
+==================================  ==============  ==============================
+Step                                Time (UTC)      Result
+==================================  ==============  ==============================
+partition to GDS, views and ECO     06:36 - 07:35
+partition sign-off                  07:35 - 07:55   SIGNOFF PASS, 29 checks
+partition ECO sign-off              07:55 - 08:13   SIGNOFF OPEN (slew), as run 046
+top to GDS                          07:35 - 09:01
+top ECO                             09:01 - 09:42
+top sign-off                        09:42 - 10:48   SIGNOFF PASS, 30 checks
+own checks, frozen hierarchy        09:42 - 10:02   all pass
+own checks, ECO hierarchy           09:42 - 10:01   pass (flat, scan, SLVT, gated)
+top ECO sign-off                    09:42 - 09:53   killed (out of memory)
+==================================  ==============  ==============================
+
+Both frozen levels repeated runs 039 and 041 with their record checks
+passing (partition setup +10.4 ps and hold +2.0 ps, top setup +3.3 ps and
+hold +4.7 ps), and flat timing read +10.8 ps at SS, +32.0 ps into the
+predictor and +1.9 ps of hold at FF. The IR sum was 1.63% and 1.86%
+(estimate). The ECO levels repeated runs 046 and 050.
+
+The top ECO's sign-off was killed by the kernel's out-of-memory handler
+at 09:53 (a python3 process at 10.6 GB), while runs 053 and 054 and their
+own checks shared the machine with the four branches. ``ir-sum-eco`` then
+failed on the missing report. These ECO levels are the ones that runs 046
+and 050 had already judged, so nothing was lost that the record needs, but
+the clean run of the next commit should have the machine to itself.
+
 What failed or was left alone
 -----------------------------
 
@@ -146,7 +181,6 @@ What failed or was left alone
   router change and new cells (its hold margin was still 5 ps), runs 053
   and 054 from the ECO scripts of 854805c. No clean ``make signoff`` has
   run on these scripts.
-- Run 051 is ``make signoff`` in a clean clone of 0ef5e65, started before
-  the fix, so its ECO levels are runs 046 and 050 again.
+- Run 051's top ECO sign-off was killed, as above.
 - The probe that found the cause is not part of the flow. It was a short
   OpenROAD session on run 046's database.

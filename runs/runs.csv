@@ -39,6 +39,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 025,2026-12-23,bef81c2,tcm_top,global route,-200.92,-2199.27,0.14,0,,,,008_top_reset_and_tree.rst
 026,2026-12-24,9bd22f7,tcm_top,placement,-43.50,-158.30,40.83,,,,,009_partition_pass_and_top_tree.rst
 026,2026-12-24,9bd22f7,tcm_top,clock tree,-152.00,-2288.23,4.79,,,,,009_partition_pass_and_top_tree.rst
+026,2026-12-24,9bd22f7,tcm_search,detailed route,-45.23,-650.21,-5.67,,,,,009_partition_pass_and_top_tree.rst
 027,2026-12-24,9bd22f7,tcm_top,clock tree,-553.27,-102207.04,-119.23,,,,,009_partition_pass_and_top_tree.rst
 028,2026-12-24,9bd22f7,tcm_top,clock tree,-468.83,-255427.41,-549.68,,,,,009_partition_pass_and_top_tree.rst
 029,2026-12-24,9bd22f7,tcm_top,placement,-97.82,-421.18,40.33,,,,,009_partition_pass_and_top_tree.rst
@@ -46,7 +47,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 030,2026-12-24,fa11187,tcm_top,clock tree,-148.26,-2262.61,4.79,,,,,009_partition_pass_and_top_tree.rst
 030,2026-12-24,fa11187,tcm_top,global route,-119.61,-4460.34,-36.12,0,,,,009_partition_pass_and_top_tree.rst
 030,2026-12-24,fa11187,tcm_top,detailed route,-113.24,-689.61,-7.56,,,,,009_partition_pass_and_top_tree.rst
-026,2026-12-24,9bd22f7,tcm_search,detailed route,-45.23,-650.21,-5.67,,,,,009_partition_pass_and_top_tree.rst
 031,2026-12-24,be903aa,tcm_search,global route,-2.35,-2.35,9.87,,,,,009_partition_pass_and_top_tree.rst
 031,2026-12-24,be903aa,tcm_search,detailed route,-82.77,-1931.00,2.09,,,,,009_partition_pass_and_top_tree.rst
 031,2026-12-24,be903aa,tcm_search,sign-off,10.11,0,2.09,,0,6111,,009_partition_pass_and_top_tree.rst
@@ -100,6 +100,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 050,2026-12-25,bdd2eef,tcm_top_eco,ECO repair,20.00,0.00,10.02,,,,,014_clean_signoff_and_eco_round.rst
 050,2026-12-25,bdd2eef,tcm_top_eco,touch-up,0.24,0.00,9.84,,0,,,014_clean_signoff_and_eco_round.rst
 050,2026-12-25,bdd2eef,tcm_top_eco,sign-off,0.24,0.00,4.37,,0,3091,,014_clean_signoff_and_eco_round.rst
+051,2026-12-25,0ef5e65,tcm_search,sign-off (make signoff in a clean clone),10.38,0.00,2.00,,0,6112,,015_eco_reroute_and_pass.rst
+051,2026-12-25,0ef5e65,tcm_top,sign-off (make signoff in a clean clone),3.30,0.00,4.66,,0,3081,,015_eco_reroute_and_pass.rst
+051,2026-12-25,0ef5e65,tcm_search_eco,sign-off (make signoff in a clean clone),0.15,0.00,0.38,,0,6112,,015_eco_reroute_and_pass.rst
 052,2026-12-25,0ef5e65,tcm_search_eco,detailed route (new cells; router change of 854805c),,,,,0,,,015_eco_reroute_and_pass.rst
 052,2026-12-25,0ef5e65,tcm_search_eco,sign-off (hold margin 5 ps),0.50,0.00,-0.06,,0,6115,,015_eco_reroute_and_pass.rst
 053,2026-12-25,854805c,tcm_search_eco,detailed route (new cells),,,,,0,,,015_eco_reroute_and_pass.rst

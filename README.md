@@ -33,7 +33,12 @@ home (4 h 59 min). It gave SIGNOFF PASS for `tcm_search` (29 checks) and
 figures, and every own check of the frozen hierarchy passed on it with the
 figures of runs 039 and 041. Its ECO levels, on that commit's scripts, were
 those of runs 042 and 044, so its last step, flat timing on that ECO
-hierarchy, failed as on run 044. Every own check passes on runs 039 and 041
+hierarchy, failed as on run 044. Run 051, a second clean clone (of
+0ef5e65, 4 h 15 min), gave the same two passes with their records
+compared and every frozen own check passing. Its ECO levels were those of
+runs 046 and 050, from before the router change below, and its top ECO
+sign-off was killed by the out-of-memory handler while other runs shared
+the machine. Every own check passes on runs 039 and 041
 except the top's scan-chain balance: flat timing in both modes at SS and
 FF, scan shift through all 40 chains, the four-state reset simulation,
 both floorplan checks, SLVT share, gated share and the IR drop of both
@@ -59,9 +64,7 @@ through all 40 chains, SLVT share, gated share, change count and IR sum.
 Both ECO levels' hand-off views were built from these runs.
 
 Runs 052 to 054 were built from snapshots, each with the frozen databases
-of runs 039 and 041, and `runs/runs.csv` gives each run's commit. Run 051,
-a second `make signoff` in a clean clone (of 0ef5e65), began before the
-router change, so its ECO levels repeat runs 046 and 050.
+of runs 039 and 041, and `runs/runs.csv` gives each run's commit.
 
 **RTL freeze: commit cfa79ea.** From here on an RTL change needs a reason
 from a report, a review finding or a failing test. The outlines, fixed at
@@ -74,8 +77,8 @@ freeze, are 82.08 x 224.64 um (18,438 um2) for the partition and
 | bench runs on RTL, both levels | all pass | top 17 of 17, partition 15 of 15, and the extra `held_results` run | runs 041 and 039 sign-off |
 | line and branch coverage | 90% | top 99.9% and 98.9%, partition 99.8% and 99.3% | runs 041 and 039 sign-off |
 | mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 18 of 20, partition 30 of 30 and 19 of 20; survivors in doc/verification.rst | runs 041 and 039 sign-off |
-| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; 29 with its record compared in the clean clone | runs 039 and 045 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; 30 with its record compared in the clean clone | runs 041 and 045 |
+| partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; 29 with its record compared in each clean clone | runs 039, 045 and 051 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; 30 with its record compared in each clean clone | runs 041, 045 and 051 |
 | partition setup and hold, SS and FF, OCV 5% | met | setup +10.4 ps (SS), hold +2.0 ps (FF), both modes | run 039 |
 | top setup and hold, SS and FF, OCV 5% | met | setup +3.3 ps (SS), hold +7.0 ps (FF, func), +4.7 ps (FF, shift) | run 041 |
 | slew | 0.32 ns | partition 0.318 ns at SS; top 0.288 ns at SS | runs 039 and 041 |
@@ -119,7 +122,7 @@ share and floorplan on both hierarchies. Open:
 ## Release 1.0
 
 Release 1.0 is not signed off. Every level has passed sign-off: the frozen
-levels in runs 039 and 041 and from a clean clone (run 045), the ECO levels
+levels in runs 039 and 041 and from clean clones (runs 045 and 051), the ECO levels
 in runs 053 and 054, built from snapshots. The release needs the four
 levels to pass in one `make signoff` in a clean clone of one commit, and
 then `signoff run --release` at each level. Neither has run on the ECO
