@@ -351,8 +351,12 @@ test has not been run yet, the status column says so.
        500 to 501 for the core chains.
      - A lockup-latch stitch balanced the chains (449 to 450 flops) and
        passed the shift simulation, but placement then lost 220 ps on the
-       reset paths.
-     - Held back and open.
+       reset paths. A second stitch (runs 055 and 056, branch
+       ``trial/scan-lockup``) ends the crossing chain's core part beside
+       the ctrl flops, so the latch's functional-mode hop stays short; it
+       met timing through the routed repair (+10.1 ps, hold +14.1 ps), but
+       the route of the repaired nets did not converge.
+     - Held back and open after two attempts.
    * - F7
      - minor
      - The pending row ``limits-cells`` treated the sign-off command's planned

@@ -109,3 +109,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 053,2026-12-25,854805c,tcm_search_eco,sign-off,0.29,0.00,9.68,,0,6116,,015_eco_reroute_and_pass.rst
 054,2026-12-25,854805c,tcm_top_eco,touch-up,0.45,0.00,6.97,,0,,,015_eco_reroute_and_pass.rst
 054,2026-12-25,854805c,tcm_top_eco,sign-off,0.45,0.00,5.10,,0,3091,,015_eco_reroute_and_pass.rst
+055,2026-12-25,cfda62c,tcm_top,placement (trial lockup stitch; latch placed freely; not committed),-32.00,-107.88,,,,,,016_scan_lockup_and_release.rst
+055,2026-12-25,cfda62c,tcm_top,clock tree (trial; stopped after it),-42.20,,,,,,,016_scan_lockup_and_release.rst
+056,2026-12-25,e586714,tcm_top,placement (trial lockup stitch beside the ctrl flops),-27.46,-129.50,,,,,,016_scan_lockup_and_release.rst
+056,2026-12-25,e586714,tcm_top,clock tree (trial),-7.82,-8.16,6.36,,,,,016_scan_lockup_and_release.rst
+056,2026-12-25,e586714,tcm_top,global route (trial),-120.20,-218.49,22.00,0,,,,016_scan_lockup_and_release.rst
+056,2026-12-25,e586714,tcm_top,routed repair (trial),10.11,0.00,14.07,,,,,016_scan_lockup_and_release.rst
+056,2026-12-25,e586714,tcm_top,reroute (trial; stopped at the third start; not converging),,,,,2190,,,016_scan_lockup_and_release.rst
