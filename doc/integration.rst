@@ -372,7 +372,10 @@ ECO's method is described in ``runs/012_kit_update_eco.rst``, and its
 figures on the signed-off frozen levels (runs 039 and 041) and their
 sign-off in ``runs/013_routed_repair_and_eco.rst`` and
 ``runs/014_clean_signoff_and_eco_round.rst``, and the runs that sign off
-both ECO levels in ``runs/015_eco_reroute_and_pass.rst``.
+both ECO levels in ``runs/015_eco_reroute_and_pass.rst``. Release 1.0
+(commit cfda62c) rebuilt and signed off all four levels, and built all four
+sets of views, in one ``make signoff`` from a clean clone (run 057,
+``runs/016_scan_lockup_and_release.rst``).
 
 Three changes of the ECO rounds matter to integration:
 

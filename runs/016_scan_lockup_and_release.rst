@@ -112,3 +112,56 @@ not. ``scan-balance-top`` stays in ``signoff/pending`` with two attempts.
 Next: run the top's reroute with the clock rule taken off kept nets, as
 the ECO's route does, and let the DRT-1231 recovery work on the blocking
 neighbour rather than the pin's own net.
+
+Run 057: make signoff in a clean clone, and the release
+-------------------------------------------------------
+
+``make signoff`` ran in a fresh clone of cfda62c with an empty build
+folder and an empty home, from 11:21. The partition branch and the top
+branch ran beside runs 055 and 056 and, later, beside the release runs
+below; no step of ``make signoff`` failed or was killed.
+
+===================  ========  =====================================  ==========
+Step                 ended     result                                 checks
+===================  ========  =====================================  ==========
+tcm_search           13:15     SIGNOFF PASS, setup +10.4 ps, hold     29
+                               +2.0 ps
+tcm_search_eco       13:41     SIGNOFF PASS, setup +0.29 ps, hold     30
+                               +9.7 ps, 156 cells by its count
+tcm_top              16:19     SIGNOFF PASS, setup +3.3 ps, hold      30
+                               +4.7 ps
+tcm_top_eco          16:21     SIGNOFF PASS, setup +0.45 ps, hold     31
+                               +5.1 ps, 138 cells by its count
+own checks, frozen   15:36     all pass (flat timing SS +10.8 ps,     --
+                               FF hold +1.9 ps, loop 6 cycles)
+own checks, ECO      15:35     all pass (flat timing SS +0.5 ps,      --
+                               FF hold +7.0 ps, loop 6 cycles)
+IR sum               16:22     VDD 1.63%, VSS 1.86%; ECO 1.66% and    --
+                               1.88% (estimates)
+change count         16:22     partition 181 (0.43%), top 217         --
+                               (1.05%); no banned instance
+hand-off views       16:23     all four levels                        --
+===================  ========  =====================================  ==========
+
+``make signoff`` ended at 16:23, 5 h 2 min after it started.
+
+Each level's figures equal those of its stage-by-stage run (039, 041, 053
+and 054), and each record check compared the committed figures.
+
+``signoff run --release`` then judged each level in the same clone, with
+a folder of its own (``--out build/signoff_release/NAME``):
+
+==============  ==================================  =====================
+Level           ``signoff run --release``           checks
+==============  ==================================  =====================
+tcm_search      SIGNOFF PASS, record compared       29
+tcm_search_eco  SIGNOFF PASS, record compared       30
+tcm_top         SIGNOFF PASS, record compared       30
+tcm_top_eco     running at this commit              --
+==============  ==================================  =====================
+
+The first two release runs of the top levels, started while the four
+sign-off branches of ``make signoff`` ran, were killed by the
+out-of-memory handler at 15:22 and 15:28. Both had been given the highest
+out-of-memory score, so the handler took them and left ``make signoff``
+alone. They were started again when the branches' memory allowed.

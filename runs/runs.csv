@@ -116,3 +116,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 056,2026-12-25,e586714,tcm_top,global route (trial),-120.20,-218.49,22.00,0,,,,016_scan_lockup_and_release.rst
 056,2026-12-25,e586714,tcm_top,routed repair (trial),10.11,0.00,14.07,,,,,016_scan_lockup_and_release.rst
 056,2026-12-25,e586714,tcm_top,reroute (trial; stopped at the third start; not converging),,,,,2190,,,016_scan_lockup_and_release.rst
+057,2026-12-25,cfda62c,tcm_search,sign-off (make signoff in a clean clone),10.38,0.00,2.00,,0,6112,,016_scan_lockup_and_release.rst
+057,2026-12-25,cfda62c,tcm_search_eco,sign-off (make signoff in a clean clone),0.29,0.00,9.68,,0,6116,,016_scan_lockup_and_release.rst
+057,2026-12-25,cfda62c,tcm_top,sign-off (make signoff in a clean clone),3.30,0.00,4.66,,0,3081,,016_scan_lockup_and_release.rst
+057,2026-12-25,cfda62c,tcm_top_eco,sign-off (make signoff in a clean clone),0.45,0.00,5.10,,0,3091,,016_scan_lockup_and_release.rst
