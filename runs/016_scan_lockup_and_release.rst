@@ -157,8 +157,19 @@ Level           ``signoff run --release``           checks
 tcm_search      SIGNOFF PASS, record compared       29
 tcm_search_eco  SIGNOFF PASS, record compared       30
 tcm_top         SIGNOFF PASS, record compared       30
-tcm_top_eco     running at this commit              --
+tcm_top_eco     SIGNOFF PASS, record compared       31
 ==============  ==================================  =====================
+
+The command's last lines::
+
+    SIGNOFF PASS tcm_search: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcm_search_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tcm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tcm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release bars fail on any open item; the one pending row,
+``scan-balance-top``, is the project's own target and not a check of the
+command. Release 1.0 is cfda62c, tagged ``release-1.0``.
 
 The first two release runs of the top levels, started while the four
 sign-off branches of ``make signoff`` ran, were killed by the

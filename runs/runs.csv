@@ -120,3 +120,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 057,2026-12-25,cfda62c,tcm_search_eco,sign-off (make signoff in a clean clone),0.29,0.00,9.68,,0,6116,,016_scan_lockup_and_release.rst
 057,2026-12-25,cfda62c,tcm_top,sign-off (make signoff in a clean clone),3.30,0.00,4.66,,0,3081,,016_scan_lockup_and_release.rst
 057,2026-12-25,cfda62c,tcm_top_eco,sign-off (make signoff in a clean clone),0.45,0.00,5.10,,0,3091,,016_scan_lockup_and_release.rst
+057,2026-12-25,cfda62c,tcm_search,signoff run --release,10.38,0.00,2.00,,0,6112,,016_scan_lockup_and_release.rst
+057,2026-12-25,cfda62c,tcm_search_eco,signoff run --release,0.29,0.00,9.68,,0,6116,,016_scan_lockup_and_release.rst
+057,2026-12-25,cfda62c,tcm_top,signoff run --release,3.30,0.00,4.66,,0,3081,,016_scan_lockup_and_release.rst
+057,2026-12-25,cfda62c,tcm_top_eco,signoff run --release,0.45,0.00,5.10,,0,3091,,016_scan_lockup_and_release.rst

@@ -25,8 +25,8 @@ strip, and the two 256x64 buffers in the east strip. Both are drawn by
 **All four levels are signed off from one `make signoff` in a clean
 clone.** Run 057 is `make signoff` on commit cfda62c in a clean clone,
 with an empty build folder and an empty home (5 h 2 min; it shared the
-machine with two trial runs of the top and with the release runs). It rebuilt the
-partition `tcm_search`, the top `tcm_top`, the updated kit, the partition
+machine with two trial runs of the top and with the release runs). It
+rebuilt the partition `tcm_search`, the top `tcm_top`, the updated kit, the partition
 ECO `tcm_search_eco` and the top ECO `tcm_top_eco`, ran the sign-off
 command on each, and gave:
 
@@ -52,7 +52,7 @@ The figures equal those of runs 039, 041, 053 and 054, which were built
 stage by stage, so the tables below keep those run numbers.
 
 **Release 1.0 is commit cfda62c** (section Release 1.0): `signoff run
---release` gave SIGNOFF PASS at the partition, the partition ECO and the top; the top ECO's release run was still running at this commit.
+--release` gave SIGNOFF PASS at all four levels.
 
 Open: the top's scan-chain balance (pending, two attempts), the top's
 hold buffers against the aim of review finding C1, and the review's
@@ -125,12 +125,13 @@ its own:
 | `tcm_search` | SIGNOFF PASS, 29 checks passed, record compared |
 | `tcm_search_eco` | SIGNOFF PASS, 30 checks passed, record compared |
 | `tcm_top` | SIGNOFF PASS, 30 checks passed, record compared, levels reading the partition's PASS |
-| `tcm_top_eco` | running at this commit |
+| `tcm_top_eco` | SIGNOFF PASS, 31 checks passed, record compared, frozen items within `except`, levels reading the partition ECO's PASS |
 
 The release bars fail on any open item. The only pending row,
 `scan-balance-top`, is the project's own target, not one of the command's
-checks, and the release runs passed with it listed. The ECO changed 181 of 42,321 partition cells (0.43%)
-and 217 of 20,673 top cells (1.05%) against the 10% limit. The hand-off
+checks, and the release runs passed with it listed. The ECO changed 181 of
+42,321 partition cells (0.43%) and 217 of 20,673 top cells (1.05%) against
+the 10% limit. The hand-off
 views of all four levels (GDS, LEF, Liberty per corner, netlist, SPEF per
 corner, SDC per mode, clock latencies) were built in run 057. Later
 commits add run records, documents and the wording of the pending row
