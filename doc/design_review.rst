@@ -355,8 +355,14 @@ test has not been run yet, the status column says so.
        ``trial/scan-lockup``) ends the crossing chain's core part beside
        the ctrl flops, so the latch's functional-mode hop stays short; it
        met timing through the routed repair (+10.1 ps, hold +14.1 ps), but
-       the route of the repaired nets did not converge.
-     - Held back and open after two attempts.
+       the route of the repaired nets did not converge. A third (runs 058
+       to 064, branch ``scan-balance``) routes every signal net again,
+       keeps the trimmed clock wires and repairs to a 25 ps margin: the
+       frozen top signs off (run 063), but its ECO breaks the slew limit
+       on the west trunk's riser (0.340 ns).
+     - Held back and open after three attempts. Adoption needs a buffer on
+       that riser, the ECO's ``except`` list for the new top and a clean
+       ``make signoff``.
    * - F7
      - minor
      - The pending row ``limits-cells`` treated the sign-off command's planned

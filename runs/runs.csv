@@ -124,3 +124,17 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 057,2026-12-25,cfda62c,tcm_search_eco,signoff run --release,0.29,0.00,9.68,,0,6116,,016_scan_lockup_and_release.rst
 057,2026-12-25,cfda62c,tcm_top,signoff run --release,3.30,0.00,4.66,,0,3081,,016_scan_lockup_and_release.rst
 057,2026-12-25,cfda62c,tcm_top_eco,signoff run --release,0.45,0.00,5.10,,0,3091,,016_scan_lockup_and_release.rst
+058,2026-12-25,e894878,tcm_top,reroute of every net on run 056's repair (snapshot),,,,,0,,,017_scan_balance_third_attempt.rst
+058,2026-12-25,e894878,tcm_top,touch-up,-14.77,-59.89,2.41,,,,,017_scan_balance_third_attempt.rst
+058,2026-12-25,e894878,tcm_top,sign-off (slack and electrical fail; slew 0.332 ns on a trunk riser),-12.58,,2.41,,0,3070,20432,017_scan_balance_third_attempt.rst
+059,2026-12-25,6c96559,tcm_top,reroute keeping untouched wires without the clock rule (7 threads; stopped at DRT-1231),,,,,83,,,017_scan_balance_third_attempt.rst
+060,2026-12-25,e894878,tcm_search,sign-off (make signoff in a clean clone; stopped later in the top's route),10.38,0.00,2.00,,0,6112,42321,017_scan_balance_third_attempt.rst
+061,2026-12-25,6c96559,tcm_top,reroute keeping untouched wires without the clock rule (three starts; 64 passes),,,,,154,,,017_scan_balance_third_attempt.rst
+061,2026-12-25,6c96559,tcm_top,touch-up,-6.49,-12.78,4.42,,,,,017_scan_balance_third_attempt.rst
+062,2026-12-25,6c96559,tcm_top,route of the 77 nets in run 061's markers,,,,,0,,,017_scan_balance_third_attempt.rst
+063,2026-12-25,b03c8a2,tcm_top,routed repair (25 ps margin),19.83,0.00,5.76,,,,,017_scan_balance_third_attempt.rst
+063,2026-12-25,b03c8a2,tcm_top,reroute of signal nets (clock wires kept),,,,,0,,,017_scan_balance_third_attempt.rst
+063,2026-12-25,b03c8a2,tcm_top,touch-up,9.44,0.00,3.11,,,,,017_scan_balance_third_attempt.rst
+063,2026-12-25,b03c8a2,tcm_top,sign-off (staged),6.74,0.00,3.11,,0,3071,20439,017_scan_balance_third_attempt.rst
+064,2026-12-25,b03c8a2,tcm_top_eco,ECO touch-up on run 063's top,2.82,0.00,10.46,,,,,017_scan_balance_third_attempt.rst
+064,2026-12-25,b03c8a2,tcm_top_eco,sign-off (frozen and electrical fail; slew 0.340 ns on the west trunk riser),,,,,,,,017_scan_balance_third_attempt.rst

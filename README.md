@@ -54,7 +54,7 @@ stage by stage, so the tables below keep those run numbers.
 **Release 1.0 is commit cfda62c** (section Release 1.0): `signoff run
 --release` gave SIGNOFF PASS at all four levels.
 
-Open: the top's scan-chain balance (pending, two attempts), the top's
+Open: the top's scan-chain balance (pending, three attempts), the top's
 hold buffers against the aim of review finding C1, and the review's
 narrow-frame finding S9 (list below).
 
@@ -80,7 +80,7 @@ freeze, are 82.08 x 224.64 um (18,438 um2) for the partition and
 | IR drop of both levels added | 2.5% per rail | VDD 1.63%, VSS 1.86% (estimate) | `make ir-sum` on runs 039 and 041 |
 | flat timing across the hierarchy | met | func SS +10.8 ps (into the predictor +32.0 ps, broadcast +34.5 ps, result path +88.2 ps); func FF hold +1.9 ps; shift hold +13.8 ps (SS) and +1.9 ps (FF); prediction loop 6 cycles (limit 7) | `make flat-timing` on runs 039 and 041 |
 | partition starting utilization | 56% | 55.8% at the floorplan, 56.4% placed | run 039, `make search-check` |
-| scan chains | 8 a level, within 10% | partition 709 to 710 flops; top 7 of 500 to 501 (core) and 1 of 97 (ctrl); each shifted through | `make scan-search scan-top`; top balance open after two attempts (runs 055 and 056 reach 449 to 450) |
+| scan chains | 8 a level, within 10% | partition 709 to 710 flops; top 7 of 500 to 501 (core) and 1 of 97 (ctrl); each shifted through | `make scan-search scan-top`; top balance open after three attempts (runs 055 to 064 reach 449 to 450, record 017) |
 | flops behind a clock gate | at least 80% | partition 94.15%, top 93.78% | `make gating-check` on runs 039 and 041 |
 | SLVT share | at most 25% | partition 12.1%, top 6.4%; no SLVT flop or clock gate | `make vt-check-final` on runs 039 and 041 |
 | partition cells | about 24,000 (estimate) | 37,464 synthesized, 42,321 placed | run 039, estimate corrected |
@@ -99,13 +99,18 @@ views, and the own checks of scan shift, reset simulation, clock-gated
 share, SLVT share and floorplan on both hierarchies. Open:
 
 - The top's scan chains balance within each clock root only (97 flops on
-  the ctrl root). Two lockup-latch stitches balance them (449 to 450
-  flops) and pass the shift simulation; the first cost placement 220 ps,
-  and the second (runs 055 and 056, branch `trial/scan-lockup`) met timing
-  through the routed repair, but the route of its 704 repaired nets did
-  not converge. It stands in `signoff/pending`.
+  the ctrl root). Three lockup-latch stitches balance them (449 to 450
+  flops) and pass the shift simulation. The first cost placement 220 ps,
+  and the second's reroute did not converge (runs 055 and 056). The third
+  (runs 058 to 064, branch `scan-balance`, record 017) routes every signal
+  net again after the routed repair and keeps the trimmed clock wires. Its
+  frozen top gives SIGNOFF PASS (run 063, setup +6.7 ps, hold +3.1 ps),
+  but its top ECO fails the slew limit on the west trunk's riser under the
+  kit update (0.340 ns against 0.32 ns) and the ECO configuration's frozen
+  `except` list, so it is not adopted. It stands in `signoff/pending`.
 - The top carries 5,818 hold buffers, more than the aim of well under half
-  of run 035's 5,218 (review findings C1 and C2).
+  of run 035's 5,218 (review findings C1 and C2). The balanced top of run
+  063 carries 5,534.
 - Frames narrower than 11 blocks take over 1,300 cycles a block counted
   over whole rows (review S9).
 - The `held_results` run, which catches the partition's control mutant on
