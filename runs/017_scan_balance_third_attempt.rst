@@ -1,14 +1,14 @@
-Runs 058 to 063: the top's scan balance, third attempt
-=====================================================
+Runs 058 to 064: the top's scan balance, third attempt
+======================================================
 
 The second attempt at the top's scan balance (record 016) stitched the 97
 ctrl flops behind a lockup latch at the end of the nearest core chain, met
 timing through the routed repair, and then failed in the route of the 704
 repaired nets: the router stopped twice with ``DRT-1231`` and the third
 start was stopped at 2,190 violations. This third attempt keeps that
-stitch and works on the route after the repair. All runs start from run
-056's databases (commit e586714 and its branch ``trial/scan-lockup``),
-built again in snapshots, except run 060, which is ``make signoff`` in a
+stitch and works on the route after the repair. The trial runs start
+from run 056's databases (commit e586714 on branch ``trial/scan-lockup``)
+in snapshots, and run 064 from run 063's. Run 060 is ``make signoff`` in a
 clean clone. Thread counts stayed pinned: eight a detailed route (seven in
 run 059), four for the other stages and for sign-off.
 
@@ -26,8 +26,9 @@ Run 056's log gives two faults of the router, neither of the layout:
   fourth pass cleared them. Run 056 never reached a fourth pass. The
   partition ECO met the same markers and takes the rule off kept nets
   while the router runs (record 015).
-- ``DRT-1231`` stops the router when a worker holds a kept wire at a pin
-  but none of the pin's access points lie inside the worker. It struck at
+- ``DRT-1231`` stops the router, as its source reads, when a worker holds
+  a net at a pin but none of the pin's access points lie inside the
+  worker. It struck at
   the start of the third pass, on pins that the repair had not touched
   (``u_pred.pmv_x[2]/SE``, ``u_fmt.res_out_data[54]/SI``). The recovery
   destroys that net's wires and starts the route again from its first
@@ -104,8 +105,8 @@ changed (2,754 s)::
         srcs: net:VSS net:net3703
         bbox = (16.5450, 49.1230) - (16.5600, 49.1570) on Layer M3
 
-The 154 markers name 77 signal nets, mostly against the rails on M2 and
-M3. Run 062 destroyed those 77 nets' wires on run 061's database and
+The 154 markers name 77 signal nets, many of them against the rails on
+M2 and M3. Run 062 destroyed those 77 nets' wires on run 061's database and
 routed again (rule off the kept nets as before): 558, 20, 11 and no
 violations, in 984 s. That route does converge, but run 061's touch-up
 read setup at -6.5 ps at SS on ``u_search3/mv_valid`` into
@@ -160,7 +161,7 @@ routed top (``--only slack,electrical``) passed::
 with setup +6.7 ps at SS and hold +3.1 ps at FF, in both modes.
 
 The full sign-off of run 063's routed top gave SIGNOFF PASS with 29
-checks, the record compared (its figures lie within 2% of run 041's) and
+checks, the record compared with run 041's figures and passing, and
 the levels check reading the partition's PASS of run 057. Lock was not
 applicable in the snapshot, which has no lock beside it. The project's own
 checks on the same hierarchy (run 057's partition) passed:
@@ -181,14 +182,17 @@ Run 064: the top ECO on run 063's top
 
 Run 064 ran the top ECO (``make top-eco``, unchanged scripts) on run 063's
 routed top, with the updated kit and the partition ECO of run 057. The
-repair made 44 flavour swaps, added 26 hold buffers and resized one cell,
+repair made 44 flavour swaps, added 26 cells and resized one,
 the route of its 118 nets converged (517, 22, 14, 1, 1 and no violations,
 981 s), and the touch-up read +2.8 ps setup at SS and +10.5 ps hold at
 FF. The own checks on the ECO hierarchy passed: flat timing (func SS
 +0.7 ps, FF hold +8.4 ps, loop 6 cycles), scan shift of all chains on the
 ECO databases, SLVT and gated share, and the change count (top 107 of
 20,439 cells, 0.52%, no banned instance). The sign-off of the top ECO
-failed on two checks::
+gave SIGNOFF FAIL with 27 checks passed (setup +5.8 ps at SS, hold
++8.6 ps at FF, DRC clean). Its record check failed only because the
+sign-off's change count (71) is not run 054's (138), which a new top
+changes in any case. The two real failures are these::
 
     FAIL  frozen       6 of 8 items passed, 155 s
         fail clock_tree: 1 changes: core_clk_trunk_west_2 (was BUFx24_ASAP7_75t_L ..., is BUFx24_ASAP7_75t_SL ...)
@@ -209,20 +213,18 @@ run 041's top, so it does not fit another top either.
 Outcome
 -------
 
-=====================================  ==========  ==========  ==========
-Figure                                 run 041     run 058     run 063
-                                       (release)   (trial)     (trial)
-=====================================  ==========  ==========  ==========
-chains at the top (flops)              7 x 500-1,  8 x         8 x
-                                       1 x 97      449-450     449-450
-reroute (violations left, time)        0, 2,565 s  0, 2,158 s  0, 1,266 s
-top sign-off                           PASS        FAIL        PASS
-setup at SS                            +3.3 ps     -12.6 ps    +6.7 ps
-hold at FF                             +4.7 ps     +2.4 ps     +3.1 ps
-slew, worst pin                        0.288 ns    0.332 ns    0.312 ns
-top ECO sign-off                       PASS        --          FAIL (run
-                                       (run 054)               064)
-=====================================  ==========  ==========  ==========
+=========================  ===================  ===============  ===============
+Figure                     run 041 (release)    run 058 (trial)  run 063 (trial)
+=========================  ===================  ===============  ===============
+chains at the top (flops)  7 x 500-501, 1 x 97  8 x 449-450      8 x 449-450
+reroute: violations left   0                    0                0
+reroute: time              2,565 s              2,158 s          1,266 s
+top sign-off               PASS                 FAIL             PASS
+setup at SS                +3.3 ps              -12.6 ps         +6.7 ps
+hold at FF                 +4.7 ps              +2.4 ps          +3.1 ps
+slew, worst pin            0.288 ns             0.332 ns         0.312 ns
+top ECO sign-off           PASS (run 054)       not run          FAIL (run 064)
+=========================  ===================  ===============  ===============
 
 The third attempt balances the chains and signs off the frozen top (run
 063), but the top ECO on it fails, so the balanced top is not adopted:

@@ -137,4 +137,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 063,2026-12-25,b03c8a2,tcm_top,touch-up,9.44,0.00,3.11,,,,,017_scan_balance_third_attempt.rst
 063,2026-12-25,b03c8a2,tcm_top,sign-off (staged),6.74,0.00,3.11,,0,3071,20439,017_scan_balance_third_attempt.rst
 064,2026-12-25,b03c8a2,tcm_top_eco,ECO touch-up on run 063's top,2.82,0.00,10.46,,,,,017_scan_balance_third_attempt.rst
-064,2026-12-25,b03c8a2,tcm_top_eco,sign-off (frozen and electrical fail; slew 0.340 ns on the west trunk riser),,,,,,,,017_scan_balance_third_attempt.rst
+064,2026-12-25,b03c8a2,tcm_top_eco,sign-off (frozen and electrical fail; slew 0.340 ns on the west trunk riser),5.79,0.00,8.58,,0,3075,20465,017_scan_balance_third_attempt.rst
