@@ -92,3 +92,30 @@ scan-eco: scripts/scan_shift.py $(ECO_SEARCH_DB) $(ECO_TOP_DB)
 	python3 scripts/scan_shift.py search --database $(ECO_SEARCH_DB) --out build/own_checks/scan_eco/search
 	python3 scripts/scan_shift.py top --database $(ECO_TOP_DB) --partition-database $(ECO_SEARCH_DB) \
 	  --out build/own_checks/scan_eco/top
+
+# HOLD-FIX CELLS BY CLASS
+# Counted on the top's final database, once a corner, on the sign-off parasitics where
+# they exist. The bad case opens one hold-fix cell's output, and the count must fail.
+HOLD_TOP_DB ?= build/tcm_top/6_final.odb
+HOLD_SIGNOFF ?= build/signoff/tcm_top/parasitics
+HOLD_OUT ?= build/own_checks/hold_classes
+HOLD_PARTITION_LIB ?= build/tcm_search/tcm_search_slow.lib
+
+# One count: corner, parasitics, patch, log name.
+define hold_count
+	HOLD_DB=$(HOLD_TOP_DB) HOLD_CORNER=$(1) HOLD_SPEF=$(2) HOLD_PATCH=$(3) HOLD_DETAIL=$(HOLD_OUT)/$(4).tsv \
+	  TOP_PARTITION_LIB=$(HOLD_PARTITION_LIB) timeout 1800 openroad -no_init -exit -threads 4 \
+	  scripts/hold_classes.tcl > $(HOLD_OUT)/$(4).log 2>&1
+endef
+
+.PHONY: hold-classes
+hold-classes: scripts/hold_classes.tcl tests/cases/hold_classes_open_chain.tcl $(HOLD_TOP_DB)
+	mkdir -p $(HOLD_OUT)
+	! $(call hold_count,fast,$(firstword $(wildcard $(HOLD_SIGNOFF)/FF.spef) build/tcm_top/6_final.spef),tests/cases/hold_classes_open_chain.tcl,bad)
+	grep '^FAIL: no timing path through hold-fix cell' $(HOLD_OUT)/bad.log
+	$(call hold_count,slow,$(firstword $(wildcard $(HOLD_SIGNOFF)/SS.spef) build/tcm_top/6_final.spef),,slow) \
+	  || { cat $(HOLD_OUT)/slow.log; exit 1; }
+	sed -n '/^database /,$$p' $(HOLD_OUT)/slow.log
+	$(call hold_count,fast,$(firstword $(wildcard $(HOLD_SIGNOFF)/FF.spef) build/tcm_top/6_final.spef),,fast) \
+	  || { cat $(HOLD_OUT)/fast.log; exit 1; }
+	sed -n '/^database /,$$p' $(HOLD_OUT)/fast.log
