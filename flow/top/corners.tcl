@@ -110,3 +110,15 @@ proc report_hold_buffers {} {
   puts "hold buffers: $total"
   dict for {class count} $classes { puts [format "hold buffers %s: %d" $class $count] }
 }
+
+# HOLD REPAIR
+# The platform bars every *xp* cell, and with them the kit's delay cells HB1xp67 to
+# HB4xp67, so that each hold fix was a chain of BUFx2. The RVT delay cells are freed for
+# hold repair alone, which picks the one with the most delay per area, and barred again
+# before any other repair could use one as a buffer.
+proc repair_hold {args} {
+  set cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}

@@ -820,7 +820,7 @@ repair_timing -setup -repair_tns 100 -skip_pin_swap
 # The partitions' registers are clocked 10 to 20 ps after the top's at FF (see the
 # partition delay above), so every path into a partition needs hold delay. That took more
 # than the resizer's default of 20% new buffers.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_hold -hold_margin 5 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 detailed_placement
 check_placement -verbose

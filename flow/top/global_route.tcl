@@ -35,7 +35,7 @@ repair_timing -setup -repair_tns 100 -skip_pin_swap
 # Extraction after detailed routing read FF hold up to 12 ps below this estimate on the
 # pixel inputs (run 030: -7.6 ps with a margin of 5). Nothing after this stage can add a
 # cell: a repair on the routed design made the router route every net again.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+repair_hold -hold_margin 15 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 global_route -start_incremental
 detailed_placement

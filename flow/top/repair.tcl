@@ -228,7 +228,7 @@ puts "repair: $gate_buffers buffers in front of clock gates"
 # 4 to 6 ps worse than their views, which the margin of 10 ps covers.
 unset_case_analysis [get_ports scan_en]
 if {[worst_slack min] < 0} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  repair_hold -hold_margin 10 -max_buffer_percent 5
 }
 set_case_analysis 0 [get_ports scan_en]
 if {[worst_slack max] < 0} {
