@@ -803,6 +803,8 @@ foreach net [$block getNets] {
 }
 puts "cts: $held trunk, delay and feed nets held"
 
+source flow/top/scan_order.tcl
+
 detailed_placement
 write_db build/tcm_top/4_1_tree.odb
 

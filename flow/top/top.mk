@@ -78,7 +78,7 @@ endef
 top-cts: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/logs/4_cts_fast.log
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/top/clock_groups.tcl flow/top/corners.tcl $(TOP_SDC) \
-                        $(TOP_VIEWS)
+                        flow/top/scan_order.tcl $(TOP_VIEWS)
 	$(call top_stage,4_cts,flow/top/cts.tcl)
 
 $(TOP_BUILD)/logs/4_cts_fast.log: $(TOP_BUILD)/4_cts.odb flow/top/corner.tcl
