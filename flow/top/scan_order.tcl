@@ -60,12 +60,28 @@ proc tree_path {inst} {
 }
 
 # Depth-first walk of one chain's flops: at each clock net, the nearest of its flops and
-# of the subtrees that hold a flop of the chain is taken next.
-proc walk {net position} {
+# of the subtrees that hold a flop of the chain is taken next. Where the walk must end
+# near a point (the scan output), the item nearest that point is kept for last at each
+# level, so that the tail does not stand across the die from its port.
+proc walk {net position {end ""}} {
   global children centroid
   upvar order order
   set items {}
   if {[dict exists $children $net]} { set items [dict get $children $net] }
+  set last ""
+  if {$end ne "" && [llength $items]} {
+    lassign $end end_x end_y
+    set best_distance Inf
+    foreach item $items {
+      lassign [dict get $centroid $item] item_x item_y
+      set distance [expr {abs($item_x - $end_x) + abs($item_y - $end_y)}]
+      if {$distance < $best_distance} {
+        set last $item
+        set best_distance $distance
+      }
+    }
+    set items [lsearch -all -inline -exact -not $items $last]
+  }
   while {[llength $items]} {
     lassign $position x y
     set best 0
@@ -82,14 +98,22 @@ proc walk {net position} {
     }
     set item [lindex $items $best]
     set items [lreplace $items $best $best]
-    if {[string match flop:* $item]} {
-      lappend order [string range $item 5 end]
-      set position [dict get $centroid $item]
-    } else {
-      set position [walk $item $position]
-    }
+    set position [visit $item $position ""]
+  }
+  if {$last ne ""} {
+    set position [visit $last $position $end]
   }
   return $position
+}
+
+proc visit {item position end} {
+  global centroid
+  upvar order order
+  if {[string match flop:* $item]} {
+    lappend order [string range $item 5 end]
+    return [dict get $centroid $item]
+  }
+  return [walk $item $position $end]
 }
 
 # The net that feeds the chain's head, and the pin or port that takes its tail.
@@ -159,7 +183,7 @@ dict for {index members} $chains {
     dict set centroid $net [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
   set order {}
-  walk $top [port_location $scan_in]
+  walk $top [port_location $scan_in] [port_location $scan_out]
   if {[llength $order] != [llength $members]} {
     error "scan order: chain $index walked [llength $order] of [llength $members] flops"
   }
