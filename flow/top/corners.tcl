@@ -112,13 +112,14 @@ proc report_hold_buffers {} {
 }
 
 # HOLD REPAIR
-# The platform bars every *xp* cell, and with them the kit's delay cells HB1xp67 to
-# HB4xp67, so that each hold fix was a chain of BUFx2. The RVT delay cells are freed for
-# hold repair alone, which picks the one with the most delay per area, and barred again
-# before any other repair could use one as a buffer.
+# The platform bars every *xp* cell, and with them the kit's delay cells, so that each
+# hold fix was a chain of BUFx2 (15 ps at FF). HB4xp67 gives 36 ps at FF in 1.4 times
+# the area, and is freed for hold repair alone. Paths whose setup slack cannot take its
+# 73 ps at SS are repaired in a second pass with the default buffer.
 proc repair_hold {args} {
-  set cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-  unset_dont_use $cells
+  set delay_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
+  unset_dont_use $delay_cell
   repair_timing -hold {*}$args
-  set_dont_use $cells
+  set_dont_use $delay_cell
+  repair_timing -hold {*}$args
 }

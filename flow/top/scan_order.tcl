@@ -116,21 +116,23 @@ proc visit {item position end} {
   return [walk $item $position $end]
 }
 
-# The net that feeds the chain's head, and the pin or port that takes its tail.
-proc chain_tail {first_inst last_inst scan_out} {
-  set net [$scan_out getNet]
-  set tail $scan_out
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq ""} { error "scan order: [$scan_out getName] has no driver" }
-    if {[$driver getInst] eq $last_inst} { return $tail }
-    set cell [$driver getInst]
-    if {![string match BUF* [[$cell getMaster] getName]]} {
-      error "scan order: [$scan_out getName] is driven by [$cell getName]"
+# The chain's ends stay on the ports' own buffers. Repeaters that placement put between
+# a port buffer and the old first or last flop are left without a load by the new order
+# and go with the other scan-only buffers.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [[[lindex $loads 0] getInst] findITerm Y]
     }
-    set tail [$cell findITerm A]
-    set net [$tail getNet]
+    return ""
   }
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] findITerm A]
+  }
+  return ""
 }
 
 set report [open build/tcm_top/scan_chains_tree.txt w]
@@ -143,8 +145,10 @@ set total_after 0.0
 dict for {index members} $chains {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set head_net [[[lindex $members 0] findITerm SI] getNet]
-  set tail [chain_tail [lindex $members 0] [lindex $members end] $scan_out]
+  set head [port_buffer $scan_in]
+  set head_net [expr {$head eq "" ? [$scan_in getNet] : [$head getNet]}]
+  set tail [port_buffer $scan_out]
+  if {$tail eq ""} { set tail $scan_out }
   set before 0.0
   set previous ""
   foreach inst $members {
@@ -206,6 +210,7 @@ dict for {index members} $chains {
     if {$previous ne ""} { set after [expr {$after + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}] }
     set previous [list $x $y]
   }
+  lappend old_nets [$tail getNet]
   $tail disconnect
   $tail connect $net
   while {[llength $old_nets]} {
