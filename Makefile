@@ -95,8 +95,8 @@ vt-check-final: build/tcm_search/6_final.def build/tcm_top/6_final.def scripts/c
 
 # The checks that need only the databases, and the IR sum, which reads both levels'
 # sign-off reports.
-OWN_CHECKS_DESIGN = reset-sim scan-search scan-top search-check top-check vt-check-final gating-check \
-  flat-timing-final
+OWN_CHECKS_DESIGN = reset-sim scan-search scan-top-final search-check top-check vt-check-final gating-check \
+  flat-timing-final hold-classes
 OWN_CHECKS = $(OWN_CHECKS_DESIGN) ir-sum
 
 .PHONY: flat-timing-final

@@ -11,14 +11,22 @@ foreach name {HOLD_DB HOLD_CORNER HOLD_SPEF TOP_PARTITION_LIB} {
 }
 set corner $::env(HOLD_CORNER)
 if {$corner ni {slow fast}} { fail "corner $corner is neither slow nor fast" }
+# HOLD_SPEF may name global_routing, for a database that holds its global routes.
 foreach file [list $::env(HOLD_DB) $::env(HOLD_SPEF) [string trim $::env(TOP_PARTITION_LIB)]] {
-  if {![file exists $file]} { fail "missing $file" }
+  if {$file ne "global_routing" && ![file exists $file]} { fail "missing $file" }
 }
 read_corners $corner
 if {[catch {read_db $::env(HOLD_DB)} error]} { fail "cannot read $::env(HOLD_DB): $error" }
 set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "$::env(HOLD_DB) holds no block" }
-if {[catch {read_spef $::env(HOLD_SPEF)} error]} { fail "cannot read $::env(HOLD_SPEF): $error" }
+if {$::env(HOLD_SPEF) eq "global_routing"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  if {[catch {estimate_parasitics -global_routing} error]} { fail "no global routes in $::env(HOLD_DB): $error" }
+} elseif {[catch {read_spef $::env(HOLD_SPEF)} error]} {
+  fail "cannot read $::env(HOLD_SPEF): $error"
+}
 set ::clock_tree_built 1
 read_sdc constraints/tcm_top.func.sdc
 # The shift enable is left free, as in the flow's repair, so that the scan hops are timed.
@@ -267,6 +275,13 @@ puts "database $::env(HOLD_DB), parasitics $::env(HOLD_SPEF), corner $corner"
 set total_area 0.0
 foreach class $classes { set total_area [expr {$total_area + [dict get $area $class]}] }
 puts [format "hold-fix cells: %d in %d chains, %.2f um2" [llength $hold_cells] [llength $heads] $total_area]
+set over {}
+if {[info exists ::env(HOLD_MAX_CELLS)] && [llength $hold_cells] > $::env(HOLD_MAX_CELLS)} {
+  lappend over "[llength $hold_cells] cells against at most $::env(HOLD_MAX_CELLS)"
+}
+if {[info exists ::env(HOLD_MAX_AREA)] && $total_area > $::env(HOLD_MAX_AREA)} {
+  lappend over [format "%.2f um2 against at most %s" $total_area $::env(HOLD_MAX_AREA)]
+}
 puts [format "%-13s %6s %6s %9s %9s %9s %9s  %s" class cells chains area_um2 launch_ps capture_ps ocv_ps "common points"]
 foreach class $classes {
   set n [dict get $chains $class]
@@ -282,3 +297,4 @@ foreach class $classes {
   puts [format "%-13s %6d %6d %9.2f %9.1f %9.1f %9.1f  %s" $class [dict get $count $class] $n \
     [dict get $area $class] $launch_mean $capture_mean [expr {$ocv * ($launch_mean + $capture_mean)}] $listed]
 }
+if {[llength $over]} { fail "hold-fix cells above the limit: [join $over {, }]" }

@@ -123,7 +123,7 @@ proc port_buffer {bterm} {
   set net [$bterm getNet]
   if {[$bterm getIoType] eq "INPUT"} {
     set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       return [[[lindex $loads 0] getInst] findITerm Y]
     }
     return ""
