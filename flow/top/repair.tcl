@@ -225,11 +225,12 @@ puts "repair: $gate_buffers buffers in front of clock gates"
 # NEW CELLS
 # Hold buffers and new sizes follow on the extracted wires, with the shift enable free
 # so that the chains get their delay too. This extraction reads every top-level endpoint
-# as sign-off does (run 057: equal at all 12,313), and flat timing read hold inside the
-# partitions 4 to 6 ps worse than their views, which the margin of 6 ps covers.
+# as sign-off does (run 057: equal at all 12,313), but the reroute and the touch-up that
+# follow took 2.7 to 5.3 ps of hold (runs 041 and 063), and flat timing read hold inside
+# the partitions 4 to 6 ps worse than their views, so the margin stays at 10 ps.
 unset_case_analysis [get_ports scan_en]
-if {[worst_slack min] < 6} {
-  repair_hold -hold_margin 6 -max_buffer_percent 5
+if {[worst_slack min] < 10} {
+  repair_hold -hold_margin 10 -max_buffer_percent 5
 }
 set_case_analysis 0 [get_ports scan_en]
 if {[worst_slack max] < 0} {
