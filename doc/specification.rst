@@ -422,7 +422,8 @@ latency of its register, since the port's clock is ideal at the mean.
 A path at FF needs hold delay h = 8 + m + 0.05 (L1 + L2) + (t2 - t1) - d,
 where 8 ps is the uncertainty, m the repair's margin, L1 and L2 the
 launch and capture latencies below the common point, t2 - t1 the skew and d
-the path's own shortest delay. A scan hop has d of about 33 ps (clock to QN
+the path's own shortest delay. Into a row buffer, the macro's own 50 ps
+hold requirement adds to h. A scan hop has d of about 33 ps (clock to QN
 of an LVT SDFH, less its negative SI hold time). The scan stage ordered each
 chain by location before the tree existed, so most hops joined flops behind
 different clock gates, and paid 12 ps of OCV and up to 15 ps of skew between
@@ -441,11 +442,14 @@ feeds, and changes how the top is fixed:
   about -15 ps and no cell is needed. A hop between two gate groups of one
   tap keeps L of about 120 ps and h of about -7 +/- 15 ps.
 - Delay cells. The platform bars every ``*xp*`` cell, and with them the
-  kit's delay cells. HB4xp67 gives 36 ps at FF in 0.102 um2, against 15 ps
-  in 0.073 um2 for BUFx2, so a fix takes 58% fewer cells and 43% less area
-  per ps. It is freed for hold repair alone. Its 73 ps at SS do not fit
-  some setup-critical paths (the skid entries), which get BUFx2 in a second
-  pass.
+  kit's delay cells. HB4xp67 gives 36 to 45 ps at FF in 0.102 um2, against
+  15 to 17 ps in 0.073 um2 for BUFx2, so a fix takes about 58% fewer cells
+  and 42% less area per ps. Its SS delay is 73 to 112 ps, 2.5 ps of setup
+  for each ps of hold against 1.9 for BUFx2, and it grows 11.5 ps per fF of
+  load against 3.7. It is freed for hold repair alone, and only where 20 ps
+  of setup slack remain, since the ECO bars it and so cannot resize it
+  under the kit update's wire load. The other paths, the skid entries
+  among them, get BUFx2 in a second pass.
 - Hold is fixed once, at global route, where the clock wires have layers.
   In run 057 the tree stage fixed 3,284 paths on placement estimates, and
   global route then found 2,426 more short, while the cells that the tree
@@ -455,9 +459,10 @@ feeds, and changes how the top is fixed:
   lower and none more than 8.5 ps lower, so m is 6 ps, and the routed
   repair catches what the trim and the routing move. The routed repair's
   extraction reads every top-level endpoint exactly as sign-off does
-  (12,313 endpoints in run 057), and its m of 6 ps covers the 4 to 6 ps by
-  which flat timing reads hold inside the partitions worse than their
-  views.
+  (12,313 endpoints in run 057), but the reroute and the touch-up after it
+  took 2.7 to 5.3 ps of hold in runs 041 and 063, and flat timing reads
+  hold inside the partitions 4 to 6 ps worse than their views, so its m
+  stays at 10 ps, as in the ECO.
 
 The predicted cells per class, from h with these margins:
 
@@ -478,8 +483,8 @@ The predicted cells per class, from h with these margins:
      - 85
    * - between taps or clocks
      - 25 to 35
-     - one HB4xp67
-     - 40
+     - one HB4xp67, two where h is above 34 ps
+     - 25
    * - partition to top register and back
      - 57
      - two HB4xp67
@@ -489,11 +494,11 @@ The predicted cells per class, from h with these margins:
      - one HB4xp67, BUFx2 on the skid entries
      - 560
    * - into the row buffers
-     - 11
-     - one HB4xp67
-     - 150
+     - 20 to 30, with the macro's 50 ps hold
+     - one HB4xp67 on each of ``u_mfrow1``'s 74 inputs
+     - 75
 
-That is about 1,500 cells and 150 um2, a quarter of release 1.0's count and
+That is about 1,450 cells and 150 um2, a quarter of release 1.0's count and
 a third of its area. A branch shared by each partition and the formatter's
 registers was not taken: below the root buffer the feed to a partition's
 pin is 40 to 75 ps at FF, so sharing it saves at most 0.05 x 2 x 75 = 8 ps
@@ -545,8 +550,11 @@ is gated, and at least 80% of the flops sit behind a gate.
 At the top the ``ctrl_clk`` root holds only 97 flops, so it gets one chain of
 its own and the other seven chains share the 3,471 flops of the core root
 within one flop of each other. Balance within 10% is met inside each root
-only. Chains through SDFH flops invert at every stage, and the stitching
-report (``scan_chains.txt``) gives each chain's order and polarity.
+only. Chains through SDFH flops invert at every stage. The scan stage's
+report (``scan_chains.txt``) gives each chain's flops, and the tree stage
+orders each chain again along the clock tree (section Hold fixing) and
+writes the final order and polarity to ``scan_chains_tree.txt``, which the
+hand-off carries.
 
 Floorplan
 ---------
