@@ -229,7 +229,7 @@ puts "repair: $gate_buffers buffers in front of clock gates"
 # follow took 2.7 to 5.3 ps of hold (runs 041 and 063), and flat timing read hold inside
 # the partitions 4 to 6 ps worse than their views, so the margin stays at 10 ps.
 unset_case_analysis [get_ports scan_en]
-if {[worst_slack min] < 10} {
+if {[sta::time_sta_ui [worst_slack min]] < 10} {
   repair_hold -hold_margin 10 -max_buffer_percent 5
 }
 set_case_analysis 0 [get_ports scan_en]

@@ -52,6 +52,25 @@ for {set pass 0} {$pass < 6} {incr pass} {
   report_corner_slack
   if {$undone == 0} break
 }
+# A swap on a hold-fix cell buys setup with hold, which the setup repair does not check.
+# If hold at FF has gone below zero, those swaps are undone.
+set hold_worst 1e30
+foreach scene [sta::scenes] {
+  set hold_worst [expr {min($hold_worst, [sta::worst_slack_scene [sta::find_scene $scene] min])}]
+}
+if {$hold_worst < 0} {
+  set undone 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set old [dict get $start [$inst getName]]
+    if {$old eq [[$inst getMaster] getName]} continue
+    $inst swapMaster [[ord::get_db] findMaster $old]
+    incr undone
+  }
+  read_extracted
+  puts "touchup: hold below zero, $undone swaps of hold-fix cells undone"
+  report_corner_slack
+}
 set swapped 0
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [dict exists $start [$inst getName]]} { $inst setDoNotTouch 0 }
