@@ -15,7 +15,9 @@ in front of each tap, clock nets routed on M4 to M7, and a trim of the
 routed tree), and a reading of the requirements and the new clock section
 by a reviewer who had no part in it found C1 to C4. The shared delay was
 dropped again after run 040's first tree. Reading runs 031 to 035 gave F1 to
-F8.
+F8. Release 1.1 changes how the top's hold is fixed (specification, section
+Hold fixing), and a reading of the requirements and that section by a
+reviewer who had no part in it found H1 to H7.
 The last column names the test or run that must show each fix. Where that
 test has not been run yet, the status column says so.
 
@@ -375,3 +377,60 @@ test has not been run yet, the status column says so.
      - Each clean run is recorded with ``--record``.
      - ``runs/signoff.csv``: partition run 039, top run 041, partition ECO
        run 053, top ECO run 054.
+   * - H1
+     - serious
+     - The tree stage orders the top's chains again, but the scan shift
+       check read the scan stage's order and simulated the placed layout.
+       On the ECO's layout every top chain would then report flops off their
+       places, and the final order would never be simulated.
+     - The tree stage writes its order to ``scan_chains_tree.txt``.
+       ``make scan-top-final`` and ``make scan-eco`` shift the final layouts
+       along it, and the hand-off carries it.
+     - ``make scan-top-final`` and ``make scan-eco``, with their bad cases.
+   * - H2
+     - serious
+     - A routed-repair margin of 6 ps did not cover what came after it. The
+       reroute and the touch-up took 2.7 to 5.3 ps of hold in runs 041 and
+       063, and flat timing reads hold inside the partitions 4 to 6 ps
+       worse than their views, so flat FF hold would come out near -2 ps.
+     - The routed repair keeps 10 ps, as in the ECO. Only the global-route
+       margin falls to 6 ps, since the routed repair follows it.
+     - Sign-off hold at FF and ``make flat-timing-final``.
+   * - H3
+     - serious
+     - The touch-up's flavour swaps repair setup without a hold check. A
+       skid entry left at +6 ps at FF with two BUFx2 would read -4.2 ps once
+       both went to SLVT.
+     - When hold at FF falls below zero after the swaps, the touch-up undoes
+       every swap of a hold-fix cell.
+     - Touch-up log and sign-off hold at FF.
+   * - H4
+     - minor
+     - The ECO repairs hold to 10 ps, so a frozen top left at 6 to 10 ps
+       would be repaired again by the ECO with BUFx2, counted as changes.
+     - Resolved with H2: both repair to 10 ps.
+     - ECO change count.
+   * - H5
+     - minor
+     - HB4xp67's SS delay is 73 to 112 ps, 2.5 ps of setup for each ps of
+       hold, and the ECO, which bars ``*xp*`` cells, cannot resize it when
+       the kit update loads its output. Placed on a path with no setup slack,
+       it spends the margin kept for the update.
+     - HB4xp67 goes only where 20 ps of setup slack remain, and BUFx2 fixes
+       the rest. The specification gives the corrected delays.
+     - Top ECO sign-off, setup at SS.
+   * - H6
+     - minor
+     - The row buffers' class was predicted at 150 cells, though
+       ``u_mfrow1`` has 74 timed inputs, and the budget left out the
+       macro's own 50 ps hold requirement.
+     - The budget adds the macro's hold and predicts one cell on each of
+       ``u_mfrow1``'s inputs. Its early clock (C1) stays open.
+     - ``make hold-classes``, row buffer class.
+   * - H7
+     - minor
+     - Between taps, one HB4xp67 (34.6 ps at FF after derate) does not cover
+       h of 35 ps, and the area saved per ps is 42%, not 43%.
+     - Both corrected in the specification.
+     - ``make hold-classes``.
+
