@@ -227,6 +227,7 @@ define handoff_level
 	  grep '^latency' $$log >> $(HANDOFF)/$(1)/$(3).clocks.txt; \
 	done
 
+	$(if $(7),cp $(7) $(HANDOFF)/$(1)/scan_chains.txt)
 	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
 endef
 
@@ -238,16 +239,14 @@ handoff-search: search-final
 
 handoff-top: top-final build/tcm_top/tcm_top.lef $(foreach corner,$(HANDOFF_CORNERS),build/tcm_top/tcm_top_$(corner).lib)
 	$(call handoff_level,tcm_top,build/tcm_top,tcm_top,$(HANDOFF_PLATFORM),flow/top/corners.tcl,\
-	  TOP_PARTITION_LIB=build/tcm_search/tcm_search_slow.lib)
-	cp build/tcm_top/scan_chains_tree.txt $(HANDOFF)/tcm_top/scan_chains.txt
+	  TOP_PARTITION_LIB=build/tcm_search/tcm_search_slow.lib,build/tcm_top/scan_chains_tree.txt)
 
 handoff-search-eco: search-eco
 	$(call handoff_level,tcm_search_eco,$(HANDOFF_SEARCH_ECO),tcm_search,$(HANDOFF_ECO_PLATFORM),flow/search/corners.tcl)
 
 handoff-top-eco: top-eco
 	$(call handoff_level,tcm_top_eco,$(HANDOFF_TOP_ECO),tcm_top,$(HANDOFF_ECO_PLATFORM),flow/top/corners.tcl,\
-	  TOP_PARTITION_LIB=$(HANDOFF_SEARCH_ECO)/tcm_search_slow.lib)
-	cp build/tcm_top/scan_chains_tree.txt $(HANDOFF)/tcm_top_eco/scan_chains.txt
+	  TOP_PARTITION_LIB=$(HANDOFF_SEARCH_ECO)/tcm_search_slow.lib,build/tcm_top/scan_chains_tree.txt)
 
 handoff: handoff-search handoff-top handoff-search-eco handoff-top-eco
 	ls -l $(HANDOFF)/*

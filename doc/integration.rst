@@ -327,6 +327,13 @@ holds a ``SHA256SUMS`` of its files.
      - ``<cell>.func.sdc``, ``<cell>.shift.sdc``
      - func, shift
      - the project's constraints, as signed off
+   * - ``tcm_top``, ``tcm_top_eco``
+     - scan chains
+     - ``scan_chains.txt``
+     - shift
+     - the top's eight chains in shift order with each flop's place and each
+       chain's polarity, as the tree stage ordered them
+       (``flow/top/scan_order.tcl``)
    * - every level
      - clock latency
      - ``<cell>.clocks.txt``
