@@ -195,7 +195,7 @@ build/tcm_top/tcm_top.lef: build/tcm_top/6_final.odb
 
 # ONE LEVEL
 # Arguments: level, build folder, cell, platform, corner script, variables of the timing
-# sessions. Every corner has its own SPEF file, all from one extraction, because the kit
+# sessions, and the chain list of a level that has one. Every corner has its own SPEF file, all from one extraction, because the kit
 # has one set of extraction rules. Clock latencies are reported at SS and FF in functional
 # mode only, since with scan_en held at 1 the gated registers show no rising clock arrival.
 define handoff_level
