@@ -369,9 +369,10 @@ Hold fixing
 Release 1.0's routed top (run 057) carries 5,818 hold-fix cells, all BUFx2,
 with 424 um2 of area, 14% of the top's cell area. ``make hold-classes`` sorts
 them by the worst hold path through each chain, on sign-off parasitics. The
-figures below are at FF, where hold binds. The latencies are those below the
-common point of the path's two clock pins, and a port side counts the whole
-latency of its register, since the port's clock is ideal at the mean.
+figures below are at FF, where hold binds. The latencies are late arrivals
+below the common point of the path's two clock pins, and a port side counts
+the whole latency of its register, since the port's clock is ideal at the
+mean.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,124 @@
+Runs 065 to 070: the top's hold-fix cells
+=========================================
+
+Release 1.0's top signs off, but carries 5,818 hold-fix cells. This record
+measures them by path class (run 065), tries the changes that the
+specification's section Hold fixing now describes, one at a time, up to
+global route (runs 066 to 069), and takes the chosen structure to sign-off
+(run 070). The trials ran in their own build folders from release 1.0's
+placed top and its partition, with four threads a stage and eight for
+detailed routing.
+
+Baseline, run 065
+-----------------
+
+``make hold-classes`` on the frozen top of run 057 (equal to run 041), on
+sign-off's parasitics, at SS and FF, each in a session of its own. Its bad
+cases (one hold-fix cell's output opened, and a limit of one cell) failed
+as required::
+
+    FAIL: no timing path through hold-fix cell hold9154
+    hold-fix cells: 5818 in 3011 chains, 424.13 um2
+    class          cells chains  area_um2 launch_ps capture_ps    ocv_ps
+    scan_hop        3052   1915    222.49     121.5     123.2      12.2
+    one_tap          160     85     11.66     120.0     137.8      12.9
+    between_taps      44     37      3.21     351.2     359.9      35.6
+    partition       1308    255     95.35     337.7     330.6      33.4
+    port            1028    559     74.94       0.7     416.0      20.8
+    row_buffer       226    160     16.48     336.4     360.7      34.9
+
+That is FF. At SS the classes move by at most 66 cells (the worst path
+through a chain changes), and the latencies are 1.6 to 1.7 times longer.
+Every cell is a BUFx2_ASAP7_75t_R. Of the scan hops, 2,552 cells lie in
+``u_dist``, between skid-entry flops that sit behind different clock gates
+of one tap. The partition class is almost all results into ``u_fmt``
+(1,230 cells, about five a path), and the port class the pixel data into
+the skid entries (830 cells).
+
+The top's cell area is 3,081.4 um2 and its ``power_mw`` 242.09 mW. The
+partitions' share is four times the partition's own signed-off
+``power_mw`` (55.85 mW), which leaves 18.69 mW for the top. Of that, the
+top's standard cells draw 6.52 mW (the sum of sign-off's instance power
+table without the two row buffers), and its hold-fix cells 0.27 mW.
+
+Correlation of the repair's estimates
+-------------------------------------
+
+Hold slack at FF of every register, row buffer and partition input of run
+057 (12,313 endpoints, shift enable free), each in a session of its own:
+
+- Global route's estimate (``5_1_grt.odb``) against sign-off: of the 1,886
+  endpoints that the repair left between 15 and 20 ps, sign-off read the
+  median 0.2 ps lower, 1% of them more than 5.7 ps lower and none more than
+  8.5 ps lower.
+- The flow's final extraction against sign-off's: equal at every endpoint.
+
+Trials to global route, runs 066 to 069
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - change
+     - hold-fix cells after the tree
+     - after global route
+     - area (um2)
+   * - 041
+     - cfda62c
+     - release 1.0
+     - 3,284
+     - 5,710
+     -
+   * - 066
+     - 31c91b0
+     - delay cells (HB4xp67) for hold repair
+     - 1,843
+     - 3,088
+     - 311.8
+   * - 067
+     - c163aa0
+     - 066 and the chains ordered along the tree
+     - 792
+     - 1,290
+     -
+   * - 068
+     - 1ddf7c6
+     - 067 with each chain's tail kept near its port
+     - 787
+     - 1,298
+     - 128.5
+   * - 069
+     - 40da5f8
+     - 068 with hold fixed once, at global route, to 6 ps, and the chains'
+       ends on the port buffers
+     - 0
+     - 984
+     - 96.7
+
+The delay cells alone (run 066) cut the cells by 46% but left 1,962 on scan
+hops. Ordering the chains along the tree (run 067) took the scan hops from
+3,052 cells to 240 (run 068 at global route) and shortened the chains' wire
+between flops from 20,146 to 14,866 um, but the first walk ended chain 0 across the die from its port, and
+``scan_out[0]`` missed setup by 167 ps after the tree. Run 068 kept the
+tail near the port at each level of the walk, yet the chain still ended on
+the repeaters that placement had left beside the old tail (-67 ps). Run 069
+joins both ends to the ports' own buffers, and the 92 repeaters that fed
+only scan inputs go. Global route then read 1,781 endpoints short, and the
+repair left 27 skid entries up to 17 ps short where setup could not take an
+HB4xp67. Their second pass with BUFx2 closed them.
+
+Run 069 at global route, by class (FF, estimated wires)::
+
+    hold-fix cells: 984 in 761 chains, 96.69 um2
+    scan_hop          53     51      5.41
+    one_tap           40     40      4.08
+    between_taps       2      2      0.20
+    partition        455    250     44.95
+    port             343    327     32.76
+    row_buffer        91     91      9.29
+
+The review of the change (design review H1 to H7) then moved the routed
+repair's margin back to 10 ps and kept HB4xp67 to paths with 20 ps of
+setup slack (commit 3426d1a). Run 070 is that flow.
