@@ -27,8 +27,23 @@ as required::
     port            1028    559     74.94       0.7     416.0      20.8
     row_buffer       226    160     16.48     336.4     360.7      34.9
 
-That is FF. At SS the classes move by at most 66 cells (the worst path
-through a chain changes), and the latencies are 1.6 to 1.7 times longer.
+That is FF. At SS the classes move by at most 66 cells, since the worst
+path through a chain can change, and the latencies are 1.6 to 1.7 times
+longer::
+
+    class          cells chains  area_um2 launch_ps capture_ps    ocv_ps
+    scan_hop        3119   1951    227.38     200.4     202.6      20.2
+    one_tap          163     82     11.88     208.0     225.1      21.7
+    between_taps      40     33      2.92     580.2     567.4      57.4
+    partition       1308    255     95.35     540.1     539.7      54.0
+    port            1028    559     74.94       1.1     641.1      32.1
+    row_buffer       160    131     11.66     541.2     541.4      54.1
+
+The common points are a buffer of the west tap 3's tree for the scan hops
+(``clkbuf_0_core_clk_tap_west_3`` and the two levels below it take 1,520 of
+the 1,915 chains), the root buffer ``core_clk_trunk_root`` for the
+partition, row-buffer and most between-tap paths, and none for the ports
+and the 16 paths between ``core_clk`` and ``ctrl_clk``.
 Every cell is a BUFx2_ASAP7_75t_R. Of the scan hops, 2,552 cells lie in
 ``u_dist``, between skid-entry flops that sit behind different clock gates
 of one tap. The partition class is almost all results into ``u_fmt``
