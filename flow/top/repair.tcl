@@ -237,6 +237,15 @@ if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 }
 repair_design -slew_margin 10 -cap_margin 10
+
+# The slew repair can speed up a path that the hold repair has just padded (run 070: a
+# repeater behind an HB4xp67 left u_mfrow1's wd_in[15] 9.4 ps short at FF), so hold is
+# repaired once more where it fell short.
+unset_case_analysis [get_ports scan_en]
+if {[sta::time_sta_ui [worst_slack min]] < 0} {
+  repair_hold -hold_margin 10 -max_buffer_percent 5
+}
+set_case_analysis 0 [get_ports scan_en]
 puts "repair: after repair"
 report_corner_slack
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
