@@ -139,10 +139,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 064,2026-12-25,b03c8a2,tcm_top_eco,ECO touch-up on run 063's top,2.82,0.00,10.46,,,,,017_scan_balance_third_attempt.rst
 064,2026-12-25,b03c8a2,tcm_top_eco,sign-off (frozen and electrical fail; slew 0.340 ns on the west trunk riser),5.79,0.00,8.58,,0,3075,20465,017_scan_balance_third_attempt.rst
 065,2026-12-26,9a7ee5f,tcm_top,hold-fix cells by class on run 057's top (5818 cells; 424.13 um2),3.30,0.00,4.66,,,3081,20673,018_top_hold_recovery.rst
-066,2026-12-26,31c91b0,tcm_top,global route (HB4xp67 hold cells; 3088 hold-fix cells),-73.82,-137.69,-9.15,0,,3117,,018_top_hold_recovery.rst
-067,2026-12-26,c163aa0,tcm_top,global route (066 and chains ordered along the tree; 1290 hold-fix cells),-150.20,-391.04,-16.51,0,,2930,,018_top_hold_recovery.rst
-068,2026-12-26,1ddf7c6,tcm_top,global route (067 with each chain's tail near its port; 1298 hold-fix cells),-278.84,-368.54,-27.01,0,,2936,,018_top_hold_recovery.rst
+066,2026-12-26,31c91b0,tcm_top,global route (HB4xp67 hold cells; 3088 hold-fix cells),-73.82,-137.69,-9.15,0,,,,018_top_hold_recovery.rst
+067,2026-12-26,c163aa0,tcm_top,global route (066 and chains ordered along the tree; 1290 hold-fix cells),-150.20,-391.04,-16.51,0,,,,018_top_hold_recovery.rst
+068,2026-12-26,1ddf7c6,tcm_top,global route (067 with each chain's tail near its port; 1298 hold-fix cells),-278.84,-368.54,-27.01,0,,,,018_top_hold_recovery.rst
 069,2026-12-26,40da5f8,tcm_top,global route (hold once at global route to 6 ps; 984 hold-fix cells),-80.78,-264.24,-15.88,0,,,,018_top_hold_recovery.rst
-070,2026-12-26,3426d1a,tcm_top,global route (HB4xp67 where 20 ps of setup remain; 1066 hold-fix cells),-80.78,-293.98,-14.51,0,,2901,,018_top_hold_recovery.rst
+070,2026-12-26,3426d1a,tcm_top,global route (HB4xp67 where 20 ps of setup remain; 1066 hold-fix cells),-80.78,-293.98,-14.51,0,,,,018_top_hold_recovery.rst
 070,2026-12-26,e5192d4,tcm_top,detailed route (6253 to 0 violations in 1932 s),,,,,0,,,018_top_hold_recovery.rst
 070,2026-12-26,87a7128,tcm_top,routed repair (183 endpoints short; 48 cells; hold again after the slew repair),8.34,0.00,10.00,,,,,018_top_hold_recovery.rst
