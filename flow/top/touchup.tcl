@@ -52,25 +52,43 @@ for {set pass 0} {$pass < 6} {incr pass} {
   report_corner_slack
   if {$undone == 0} break
 }
-# A swap on a hold-fix cell buys setup with hold, which the setup repair does not check.
-# If hold at FF has gone below zero, those swaps are undone.
-set hold_worst 1e30
-foreach scene [sta::scenes] {
-  set hold_worst [expr {min($hold_worst, [sta::worst_slack_scene [sta::find_scene $scene] min])}]
-}
-if {$hold_worst < 0} {
-  set undone 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
-    set old [dict get $start [$inst getName]]
-    if {$old eq [[$inst getMaster] getName]} continue
-    $inst swapMaster [[ord::get_db] findMaster $old]
-    incr undone
+
+# HOLD GUARD
+# The setup repair swaps without a hold check, and sign-off reads hold at FF with the fast
+# corner alone, 1.2 ps below this session (run 070: an input buffer swapped to SLVT for
+# one skid entry left another 0.2 ps short). Each swapped cell with a hold path under
+# 3 ps through it is swapped back, where setup stays met without it.
+proc hold_through {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
   }
-  read_extracted
-  puts "touchup: hold below zero, $undone swaps of hold-fix cells undone"
-  report_corner_slack
+  return $worst
 }
+set guarded 0
+foreach inst [$block getInsts] {
+  set old [dict get $start [$inst getName]]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new || [hold_through $inst] >= 3.0} continue
+  $inst swapMaster [[ord::get_db] findMaster $old]
+  read_extracted
+  set setup_worst 1e30
+  foreach scene [sta::scenes] {
+    set setup_worst [expr {min($setup_worst, [sta::worst_slack_scene [sta::find_scene $scene] max])}]
+  }
+  if {$setup_worst < 0} {
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    read_extracted
+    puts "touchup: [$inst getName] keeps $new, setup needs it"
+    continue
+  }
+  puts "touchup: [$inst getName] back to $old for hold"
+  incr guarded
+}
+puts "touchup: $guarded swaps undone for hold"
+report_corner_slack
+
 set swapped 0
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [dict exists $start [$inst getName]]} { $inst setDoNotTouch 0 }
