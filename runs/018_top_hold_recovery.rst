@@ -137,3 +137,35 @@ Run 069 at global route, by class (FF, estimated wires)::
 The review of the change (design review H1 to H7) then moved the routed
 repair's margin back to 10 ps and kept HB4xp67 to paths with 20 ps of
 setup slack (commit 3426d1a). Run 070 is that flow.
+
+Run 070: the chosen structure routed
+------------------------------------
+
+Run 070 takes the flow of commit 3426d1a from the tree to global route
+(1,066 hold-fix cells, setup -80.8 ps at SS, as in release 1.0's global
+route) and on to the final layout. The detailed route converged in five
+passes and 1,932 s (6,253 to 0 violations), with no pin-access warning on
+the 958 HB4xp67 cells.
+
+The routed repair found 183 endpoints short at FF, the worst
+``u_mfrow1.u_macro/addr_in[4]`` at -42.7 ps, and added 21 HB4xp67 and 27
+BUFx2. Its slew repair then sped up one of the padded paths::
+
+    hold7136/Y (HB4xp67_ASAP7_75t_R)     49.7  427.8
+    wire8147/Y (BUFx4f_ASAP7_75t_L)      15.6  456.2
+    u_mfrow1.u_macro/wd_in[15]                  477.5
+    -9.4   slack (VIOLATED)
+
+so the stage now repairs hold once more after the slew repair (commit
+87a7128), which took one cell and left +10.0 ps at FF and +8.3 ps of setup
+at SS. The reroute of the repaired nets converged in five passes and
+2,115 s.
+
+The touch-up's first pass brought setup from -0.5 to +4.6 ps with three
+flavour swaps, and its second pass took it to +5.7 ps with two more, both
+input buffers of the pixel bus moved to SLVT. The second cost 3.9 ps of
+hold, and the fast corner alone read -0.2 ps on ``pix_in_data[175]`` into a
+skid entry. The touch-up now undoes any swap that leaves a hold path under
+3 ps through its cell while setup stays met (commit a4f044b). Both input
+buffers went back, which left setup at +4.6 ps and hold at +4.7 ps with the
+fast corner alone, on ``pix_in_data[87]`` into a skid entry's second beat.
