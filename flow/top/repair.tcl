@@ -228,6 +228,23 @@ puts "repair: $gate_buffers buffers in front of clock gates"
 # as sign-off does (run 057: equal at all 12,313), but the reroute and the touch-up that
 # follow took 2.7 to 5.3 ps of hold (runs 041 and 063), and flat timing read hold inside
 # the partitions 4 to 6 ps worse than their views, so the margin stays at 10 ps.
+# The partitions' views read their output paths longer at FF than flat timing does (run
+# 070: u_search3's res_data[12] 249 ps in the view against 231 ps flat, and flat hold
+# -5.3 ps into u_fmt where the views gave +12.5 ps). The registers that take a partition
+# output therefore carry 20 ps more hold uncertainty while the repair runs. Sign-off
+# times the views with the SDC's own 8 ps.
+set partition_loads {}
+foreach path [find_timing_paths -from [get_cells -filter "ref_name == tcm_search"] -path_delay min \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} continue
+  set clock_pin [get_pins -quiet [get_full_name [$end instance]]/CLK]
+  if {$clock_pin ne ""} { lappend partition_loads [get_full_name $clock_pin] }
+}
+set partition_loads [lsort -unique $partition_loads]
+puts "repair: [llength $partition_loads] registers take a partition output"
+set_clock_uncertainty -hold 28 [get_pins $partition_loads]
+
 unset_case_analysis [get_ports scan_en]
 if {[sta::time_sta_ui [worst_slack min]] < 10} {
   repair_hold -hold_margin 10 -max_buffer_percent 5
@@ -246,6 +263,7 @@ if {[sta::time_sta_ui [worst_slack min]] < 0} {
   repair_hold -hold_margin 10 -max_buffer_percent 5
 }
 set_case_analysis 0 [get_ports scan_en]
+set_clock_uncertainty -hold 8 [get_pins $partition_loads]
 puts "repair: after repair"
 report_corner_slack
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
