@@ -725,6 +725,9 @@ estimate_parasitics -placement
 puts [format "cts: synchronizer clocked at %.1f ps at SS from %s, target %.1f ps" \
   [get_property [timer_pin $sync_inst CLK] arrival_max_rise] [[lindex $best 1] getName] $sync_target]
 
+source flow/top/scan_order.tcl
+estimate_parasitics -placement
+
 # PORT REGISTERS
 # Port budgets count from the registers' mean arrival, and sign-off holds the registers on
 # port paths within 5% of the period of it. The skid buffers' ungated count and ready
@@ -802,8 +805,6 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $held trunk, delay and feed nets held"
-
-source flow/top/scan_order.tcl
 
 detailed_placement
 write_db build/tcm_top/4_1_tree.odb

@@ -135,6 +135,30 @@ proc port_buffer {bterm} {
   return ""
 }
 
+proc nearest {insts point} {
+  lassign $point x y
+  set best ""
+  set best_distance Inf
+  foreach inst $insts {
+    lassign [location [$inst findITerm CLK]] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# The first and the last flop of a chain sit on port paths, whose registers sign-off
+# holds within 5% of the period of their clock's mean arrival (run 070: a gated
+# u_pred.words_written flop at the end of chain 1 was 131 ps early). Each end is the
+# chain's flop nearest its port among those clocked within 15 ps of the mean at SS.
+set means [dict create]
+foreach clock {core_clk ctrl_clk} {
+  dict set means $clock [mean_arrival [register_clock_pins $clock] max]
+}
+
 set report [open build/tcm_top/scan_chains_tree.txt w]
 foreach line [split [read [set channel [open $chain_file]]] \n] {
   if {[regexp {^(flops|root) } $line]} { puts $report $line }
@@ -157,11 +181,20 @@ dict for {index members} $chains {
     set previous [list $x $y]
   }
 
-  # Tree of this chain's flops.
+  set mean [dict get $means [expr {[dict get $roots $index] eq "ctrl" ? "ctrl_clk" : "core_clk"}]]
+  set near_mean [lmap inst $members {
+    if {abs([get_property [timer_pin $inst CLK] arrival_max_rise] - $mean) > 15.0} continue
+    set inst}]
+  if {[llength $near_mean] < 2} { error "scan order: chain $index has [llength $near_mean] flops near the mean arrival" }
+  set first [nearest $near_mean [port_location $scan_in]]
+  set last [nearest [lsearch -all -inline -exact -not $near_mean $first] [port_location $scan_out]]
+  set inner [lsearch -all -inline -exact -not [lsearch -all -inline -exact -not $members $first] $last]
+
+  # Tree of this chain's other flops.
   set children [dict create]
   set centroid [dict create]
   set sums [dict create]
-  foreach inst $members {
+  foreach inst $inner {
     set path [tree_path $inst]
     set item flop:[$inst getName]
     lassign [location [$inst findITerm CLK]] x y
@@ -186,8 +219,9 @@ dict for {index members} $chains {
     set count [expr {[llength $coordinates] / 2}]
     dict set centroid $net [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
-  set order {}
-  walk $top [port_location $scan_in] [port_location $scan_out]
+  set order [list [$first getName]]
+  walk $top [location [$first findITerm CLK]] [location [$last findITerm CLK]]
+  lappend order [$last getName]
   if {[llength $order] != [llength $members]} {
     error "scan order: chain $index walked [llength $order] of [llength $members] flops"
   }

@@ -53,6 +53,44 @@ for {set pass 0} {$pass < 6} {incr pass} {
   if {$undone == 0} break
 }
 
+# SLEW
+# The reroute can stretch a net past the slew limit (run 070: wire5818/A at 0.356 ns
+# against 0.32 ns). The driver of each such net goes to SLVT, which keeps its footprint
+# and wires.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
+set slew_swapped {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set drivers {}
+  foreach pin [slew_violators] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set swapped 0
+  foreach inst [dict values $drivers] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || ![regexp {^(.+)_ASAP7_75t_(L|R)$} $master -> cell]} continue
+    if {[get_lib_cells -quiet */${cell}_ASAP7_75t_SL] eq ""} continue
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    dict set slew_swapped [$inst getName] 1
+    incr swapped
+  }
+  read_extracted
+  puts "touchup: slew pass $pass, [dict size $drivers] drivers of violating nets, $swapped taken to SLVT"
+  if {$swapped == 0} break
+}
+
 # HOLD GUARD
 # The setup repair swaps without a hold check, and sign-off reads hold at FF with the fast
 # corner alone, 1.2 ps below this session (run 070: an input buffer swapped to SLVT for
@@ -70,7 +108,7 @@ set guarded 0
 foreach inst [$block getInsts] {
   set old [dict get $start [$inst getName]]
   set new [[$inst getMaster] getName]
-  if {$old eq $new || [hold_through $inst] >= 3.0} continue
+  if {$old eq $new || [dict exists $slew_swapped [$inst getName]] || [hold_through $inst] >= 3.0} continue
   $inst swapMaster [[ord::get_db] findMaster $old]
   read_extracted
   set setup_worst 1e30
