@@ -433,4 +433,23 @@ test has not been run yet, the status column says so.
        h of 35 ps, and the area saved per ps is 42%, not 43%.
      - Both corrected in the specification.
      - ``make hold-classes``.
+   * - H8
+     - serious
+     - Found by the first routed trial (run 070), not by the reading. The
+       chains' new ends were flops that the port-register balance had never
+       seen: a gated ``u_pred.words_written`` flop ended chain 1 131 ps
+       before the mean arrival at SS, against 45 ps of port skew.
+     - Each chain's ends are its flops nearest the ports among those clocked
+       within 15 ps of the mean, and the order is set before the port
+       registers are balanced.
+     - Sign-off clocks check, port skew.
+   * - H9
+     - serious
+     - Found by flat timing of run 070. With the lower margins, flat timing
+       read -5.3 ps of hold at FF from ``u_search3`` into ``u_fmt``, where the
+       views gave +12.5 ps: the view's output arc is 18 ps longer than the
+       flat path.
+     - Registers that take a partition output carry 20 ps more hold
+       uncertainty in the routed repair.
+     - ``make flat-timing-final``, hold at FF.
 

@@ -438,8 +438,10 @@ feeds, and changes how the top is fixed:
 - Scan order along the tree. Once the tree is built, each chain keeps its
   flops and is ordered again depth first along the clock tree. At each net
   the nearest subtree is taken next, and the subtree nearest the chain's
-  scan output is kept for last, so that both ends stay near their ports'
-  buffers. Within a leaf, L is about 5 ps and the skew about 3 ps, so h is
+  scan output is kept for last. The first and the last flop of a chain are
+  on port paths, so each is the chain's flop nearest its port among those
+  clocked within 15 ps of the mean, and the ports' own buffers drive and
+  take them. The order is set before the port registers are balanced. Within a leaf, L is about 5 ps and the skew about 3 ps, so h is
   about -15 ps and no cell is needed. A hop between two gate groups of one
   tap keeps L of about 120 ps and h of about -7 +/- 15 ps.
 - Delay cells. The platform bars every ``*xp*`` cell, and with them the
@@ -464,6 +466,11 @@ feeds, and changes how the top is fixed:
   took 2.7 to 5.3 ps of hold in runs 041 and 063, and flat timing reads
   hold inside the partitions 4 to 6 ps worse than their views, so its m
   stays at 10 ps, as in the ECO.
+- Partition outputs. The partitions' views read an output path up to
+  18 ps longer at FF than flat timing does (``u_search3``'s ``res_data[12]``,
+  249 ps in the view and 231 ps flat), so the registers that take a
+  partition output carry 20 ps more hold uncertainty while the routed
+  repair runs. Sign-off times the views with the SDC's 8 ps.
 
 The predicted cells per class, from h with these margins:
 
