@@ -169,3 +169,74 @@ skid entry. The touch-up now undoes any swap that leaves a hold path under
 3 ps through its cell while setup stays met (commit a4f044b). Both input
 buffers went back, which left setup at +4.6 ps and hold at +4.7 ps with the
 fast corner alone, on ``pix_in_data[87]`` into a skid entry's second beat.
+
+Run 070 at sign-off
+-------------------
+
+``signoff run`` on run 070's top gave SIGNOFF FAIL with 26 checks passed.
+Cell area was 2,772.6 um2 and ``power_mw`` 241.99. Setup was +3.9 ps at
+SS, hold +4.7 ps at FF in functional mode and +1.7 ps in shift mode, on
+``pix_in_data[87]`` into a skid entry, whose port budget in shift mode
+counts from a reference register 21 ps later. Two checks failed::
+
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 2 pins over; worst wire5818/A 0.3563 ns (at most 0.32),
+             u_pred.g_part[1].g_lower.u_history.entry[3][0]$_DFFE_PP_/SI 0.3215 ns
+    FAIL  clocks       10 of 13 items passed
+        fail port_skew/func/SS/core_clk: 0.13074 ns (at most 0.04545),
+             u_pred.words_written[2]$_SDFFE_PN0P_/CLK at 0.4571, mean 0.5878
+
+The reordered chains had new ends. ``u_pred.words_written[2]``, a gated
+flop 131 ps before the mean, ended chain 1, and chain 2 began in the north
+strip, 250 um from its port, behind a slow scan-in wire. The order also ran
+after the port registers were balanced, so that step never saw them. A
+wire repeater's input (``wire5818``) came out of the reroute over the slew
+limit. ``make flat-timing-final`` failed at FF::
+
+    func  FF search_to_fmt  setup 423.1 ps  hold  -5.3 ps  FAIL
+    func  FF search_to_pred setup 360.5 ps  hold  -3.2 ps  FAIL
+
+The path runs from ``u_search3/u_seq.res_data[12]`` into ``u_fmt``. Flat,
+the partition's clock reaches that flop 183 ps after its pin and the output
+leaves 231 ps after the pin. The view's arc for the same output is 249 ps,
+so the views read +12.5 ps where flat timing reads -5.3 ps. Release 1.0
+passed with +1.9 ps because its 15 ps margin at global route had padded
+these paths. The other own checks passed on run 070: scan shift along the
+tree stage's chains, floorplan and chains, SLVT 8.4%, gated share 93.78%.
+
+The top ECO on run 070's top (run 071) was stopped after its repair, which
+left setup at -2.0 ps at SS and hold at -13.6 ps at FF. Its setup repair
+had sized up cells on paths that the hold repair had just padded. Its clock
+changes were those of release 1.0's ECO (the leaf buffer of
+``u_fmt.out_clk`` to SLVT and five ``res_out_data`` flops on a leaf of their
+own), so the ECO configuration's ``except`` list still fits.
+
+Fixes, runs 072 and 073
+-----------------------
+
+Commits 2223fb4 to 2fd21d3 made these changes:
+
+- Each chain's first and last flop is the flop nearest its port among those
+  clocked within 15 ps of the mean at SS. The order now runs before the port
+  registers are balanced.
+- The touch-up takes the driver of any net over the slew limit to SLVT.
+- The routed repair gives the 717 registers that take a partition output
+  20 ps more hold uncertainty while it repairs hold. The ECO's repair does
+  the same, and repairs hold again if its setup repair takes hold below
+  zero.
+
+Run 072 took these from the tree stage (1,057 hold-fix cells at global
+route). Its routed repair stopped at -21.8 ps of setup on ``pix_in_ready[0]``.
+The path starts at the core synchronizer's second stage, which the tree
+stage had clocked 40 ps ahead of the mean on placement estimates. On the
+routed wires it was clocked 33 ps after the mean, behind a detoured reset
+net. Run 073 repeats the routed repair on run 072's route (commit
+2fd21d3). The repair now moves the synchronizer's clock pin to the tree
+net within 60 um whose extracted arrival comes nearest to 40 ps ahead of
+the mean::
+
+    repair: synchronizer from 655.9 ps at SS to a net at 606.0 ps, target 583.0 ps
+    repair: 717 registers take a partition output
+    slack slow setup: worst 7.86 ps, total negative 0.00 ps
+    slack fast hold: worst 10.00 ps, total negative 0.00 ps
+    hold buffers: 1759
