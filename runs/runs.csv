@@ -146,3 +146,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 070,2026-12-26,3426d1a,tcm_top,global route (HB4xp67 where 20 ps of setup remain; 1066 hold-fix cells),-80.78,-293.98,-14.51,0,,,,018_top_hold_recovery.rst
 070,2026-12-26,e5192d4,tcm_top,detailed route (6253 to 0 violations in 1932 s),,,,,0,,,018_top_hold_recovery.rst
 070,2026-12-26,87a7128,tcm_top,routed repair (183 endpoints short; 48 cells; hold again after the slew repair),8.34,0.00,10.00,,,,,018_top_hold_recovery.rst
+070,2026-12-26,a4f044b,tcm_top,touch-up (two swaps undone for hold),4.64,0.00,4.82,,,,,018_top_hold_recovery.rst
+070,2026-12-26,a4f044b,tcm_top,sign-off (clocks and electrical fail; 1241 hold-fix cells; 117.59 um2),3.91,0.00,1.73,,,2773,16074,018_top_hold_recovery.rst
+071,2026-12-26,a4f044b,tcm_top_eco,ECO repair on run 070's top (stopped after the repair),-2.01,-2.01,-13.63,,,,,018_top_hold_recovery.rst
+072,2026-12-26,c08db2a,tcm_top,global route (chain ends near the mean; 1057 hold-fix cells),-30.04,-492.79,-25.06,0,,,,018_top_hold_recovery.rst
+072,2026-12-26,c08db2a,tcm_top,detailed route (5990 to 0 violations in 1889 s),,,,,0,,,018_top_hold_recovery.rst
+072,2026-12-26,2223fb4,tcm_top,routed repair (stopped; pix_in_ready[0] short),-21.83,-91.07,10.00,,,,,018_top_hold_recovery.rst
+073,2026-12-26,2fd21d3,tcm_top,routed repair on run 072's route (synchronizer clock moved),7.86,0.00,10.00,,,,,018_top_hold_recovery.rst

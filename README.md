@@ -15,53 +15,59 @@ Left, the routed partition of run 039 (82 x 225 um): window banks in two
 columns, the current-row SRAM at the south-west corner, the writer (purple)
 at the south end, the SAD lanes (orange), the aligner (red) and the
 compensated unit (green) in the central column. Right, the routed top of
-run 041 (402 x 268 um): the four partitions (blue), the distributor
+run 073, release 1.1's work (402 x 268 um, not signed off; release 1.0's
+top of run 041 looks the same at this scale): the four partitions (blue), the distributor
 (orange) in the west strip, the predictor (green) and formatter in the north
 strip, and the two 256x64 buffers in the east strip. Both are drawn by
 `scripts/layout_picture.py` (`make pictures`).
 
 ## Status
 
-**All four levels are signed off from one `make signoff` in a clean
-clone.** Run 057 is `make signoff` on commit cfda62c in a clean clone,
-with an empty build folder and an empty home (5 h 2 min; it shared the
-machine with two trial runs of the top and with the release runs). It
-rebuilt the partition `tcm_search`, the top `tcm_top`, the updated kit, the partition
-ECO `tcm_search_eco` and the top ECO `tcm_top_eco`, ran the sign-off
-command on each, and gave:
+**Release 1.0 (commit cfda62c, tag `release-1.0`) is the signed-off
+release.** Run 057, `make signoff` in a clean clone of it, gave SIGNOFF
+PASS at all four levels with every own check passing on both hierarchies,
+and `signoff run --release` passed at each level (section Release 1.0).
 
-- `tcm_search`: SIGNOFF PASS, 29 checks, record compared: setup +10.4 ps
-  at SS, hold +2.0 ps at FF.
-- `tcm_search_eco`: SIGNOFF PASS, 30 checks, record compared: setup
-  +0.29 ps, hold +9.7 ps, 156 cells changed by the sign-off's count.
-- `tcm_top`: SIGNOFF PASS, 30 checks, record compared: setup +3.3 ps at
-  SS, hold +4.7 ps at FF.
-- `tcm_top_eco`: SIGNOFF PASS, 31 checks, record compared, on the
-  partition ECO's views: setup +0.45 ps, hold +5.1 ps, 138 cells changed
-  by the sign-off's count, frozen items within `except`.
+**Release 1.1 is in progress on main and is not signed off.** It recovers
+the top's hold-fix cells (specification, section Hold fixing; record 018).
+The RTL, the bench, the partition and the partition ECO are release 1.0's,
+and main's top flow differs in how hold is fixed:
 
-Every own check passed on both hierarchies in the same run: flat timing in
-both modes at SS and FF (frozen: func SS +10.8 ps, into the predictor
-+32.0 ps, FF hold +1.9 ps; ECO: func SS +0.5 ps, FF hold +7.0 ps; loop 6
-cycles), scan shift through all 40 chains, the four-state reset
-simulation, both floorplan checks, SLVT share (12.1% and 6.4%; ECO 12.4%
-and 6.8%), gated share (94.15% and 93.78%), the IR drop of both levels
-added, the ECO's change count and its banned-cell count, each with its
-bad case failing. The hand-off views of all four levels were built in it.
-The figures equal those of runs 039, 041, 053 and 054, which were built
-stage by stage, so the tables below keep those run numbers.
+- the scan chains are ordered again along the built clock tree, with each
+  chain's ends near the mean clock arrival,
+- hold is repaired once, at global route, to a 6 ps margin taken from the
+  measured error of that stage's estimate, with the kit's HB4xp67 delay
+  cell where 20 ps of setup slack remain and BUFx2 elsewhere,
+- the routed repair gives registers that take a partition output 20 ps
+  more hold uncertainty, since the partitions' views read those paths up
+  to 18 ps longer than flat timing, and re-hangs the core synchronizer's
+  clock on extracted wires,
+- the touch-up takes drivers of nets over the slew limit to SLVT and
+  undoes flavour swaps that leave hold under 3 ps.
 
-**Release 1.0 is commit cfda62c** (section Release 1.0): `signoff run
---release` gave SIGNOFF PASS at all four levels.
+RUN073_STATUS
 
-Open: the top's scan-chain balance (pending, three attempts), the top's
-hold buffers against the aim of review finding C1, and the review's
-narrow-frame finding S9 (list below).
+No `make signoff` of main's flow has run, and the top ECO has not been
+run to the end on a new top, so main's flow is not signed off and release
+1.0 stays the one to build (`git checkout release-1.0`).
+
+The check counts in this file (29, 30, 30 and 31 for release 1.0) include
+the lock check, which compares the project's locked files with the lock
+beside the clone. A clone without the lock beside it reads that check as
+not applicable, so its counts are 28, 29, 29 and 30 with the same figures.
+
+Open: release 1.1's clean `make signoff`, its top ECO and release runs;
+the top's scan-chain balance (pending, three attempts); the early clock of
+row buffer `u_mfrow1` (review finding C1); the review's narrow-frame
+finding S9 (list below).
 
 **RTL freeze: commit cfa79ea.** From here on an RTL change needs a reason
 from a report, a review finding or a failing test. The outlines, fixed at
 freeze, are 82.08 x 224.64 um (18,438 um2) for the partition and
 401.76 x 267.84 um (107,607 um2) for the top.
+
+The table gives release 1.0's figures (commit cfda62c). Release 1.1's
+staged figures are in section Release 1.1.
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -108,20 +114,57 @@ share, SLVT share and floorplan on both hierarchies. Open:
   but its top ECO fails the slew limit on the west trunk's riser under the
   kit update (0.340 ns against 0.32 ns) and the ECO configuration's frozen
   `except` list, so it is not adopted. It stands in `signoff/pending`.
-- The top carries 5,818 hold buffers, more than the aim of well under half
-  of run 035's 5,218 (review findings C1 and C2). The balanced top of run
-  063 carries 5,534.
+- Release 1.0's top carries 5,818 hold-fix cells, more than the aim of
+  well under half of run 035's 5,218 (review findings C1 and C2). Release
+  1.1's staged runs bring them under half (section Release 1.1), but are
+  not signed off yet.
 - Frames narrower than 11 blocks take over 1,300 cycles a block counted
   over whole rows (review S9).
 - The `held_results` run, which catches the partition's control mutant on
   `mv_y`, is an extra bench, since the design already has the sign-off
   tool's twelve runs. A release check does not count extra benches.
 
+## Release 1.1 (in progress)
+
+Staged runs from release 1.0's placed top and its partition, four threads
+a stage and eight for detailed routing (record 018, `runs/runs.csv`). The
+hold-fix cells are counted by `make hold-classes` at FF, on sign-off's
+parasitics for run 065 and on the flow's final extraction, which reads
+every top-level endpoint as sign-off does, for the others.
+
+RELEASE11_TABLE
+
 ## Release 1.0
 
-Release 1.0 is commit cfda62c, tagged `release-1.0`. Run 057 is `make
-signoff` in a clean clone of it (section Status): all four levels gave
-SIGNOFF PASS and every own check passed on both hierarchies. `signoff run
+Run 057 is `make signoff` on commit cfda62c in a clean clone,
+with an empty build folder and an empty home (5 h 2 min; it shared the
+machine with two trial runs of the top and with the release runs). It
+rebuilt the partition `tcm_search`, the top `tcm_top`, the updated kit, the partition
+ECO `tcm_search_eco` and the top ECO `tcm_top_eco`, ran the sign-off
+command on each, and gave:
+
+- `tcm_search`: SIGNOFF PASS, 29 checks, record compared: setup +10.4 ps
+  at SS, hold +2.0 ps at FF.
+- `tcm_search_eco`: SIGNOFF PASS, 30 checks, record compared: setup
+  +0.29 ps, hold +9.7 ps, 156 cells changed by the sign-off's count.
+- `tcm_top`: SIGNOFF PASS, 30 checks, record compared: setup +3.3 ps at
+  SS, hold +4.7 ps at FF.
+- `tcm_top_eco`: SIGNOFF PASS, 31 checks, record compared, on the
+  partition ECO's views: setup +0.45 ps, hold +5.1 ps, 138 cells changed
+  by the sign-off's count, frozen items within `except`.
+
+Every own check passed on both hierarchies in the same run: flat timing in
+both modes at SS and FF (frozen: func SS +10.8 ps, into the predictor
++32.0 ps, FF hold +1.9 ps; ECO: func SS +0.5 ps, FF hold +7.0 ps; loop 6
+cycles), scan shift through all 40 chains, the four-state reset
+simulation, both floorplan checks, SLVT share (12.1% and 6.4%; ECO 12.4%
+and 6.8%), gated share (94.15% and 93.78%), the IR drop of both levels
+added, the ECO's change count and its banned-cell count, each with its
+bad case failing. The hand-off views of all four levels were built in it.
+The figures equal those of runs 039, 041, 053 and 054, which were built
+stage by stage, so the tables keep those run numbers.
+
+`signoff run
 --release` then judged each level in the same clone, each in a folder of
 its own:
 
@@ -138,9 +181,9 @@ checks, and the release runs passed with it listed. The ECO changed 181 of
 42,321 partition cells (0.43%) and 217 of 20,673 top cells (1.05%) against
 the 10% limit. The hand-off
 views of all four levels (GDS, LEF, Liberty per corner, netlist, SPEF per
-corner, SDC per mode, clock latencies) were built in run 057. Later
-commits add run records, documents and the wording of the pending row
-only; the flow, RTL and configuration are those of cfda62c.
+corner, SDC per mode, clock latencies) were built in run 057. The commits
+after it up to 102f75d add run records, documents and the wording of the
+pending row only. From 9a7ee5f on, main carries release 1.1's work.
 
 ## Running
 
