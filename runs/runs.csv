@@ -151,5 +151,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 071,2026-12-26,a4f044b,tcm_top_eco,ECO repair on run 070's top (stopped after the repair),-2.01,-2.01,-13.63,,,,,018_top_hold_recovery.rst
 072,2026-12-26,c08db2a,tcm_top,global route (chain ends near the mean; 1057 hold-fix cells),-30.04,-492.79,-25.06,0,,,,018_top_hold_recovery.rst
 072,2026-12-26,c08db2a,tcm_top,detailed route (5990 to 0 violations in 1889 s),,,,,0,,,018_top_hold_recovery.rst
-072,2026-12-26,2223fb4,tcm_top,routed repair (stopped; pix_in_ready[0] short),-21.83,-91.07,10.00,,,,,018_top_hold_recovery.rst
+072,2026-12-26,c08db2a,tcm_top,routed repair (stopped; pix_in_ready[0] short),-21.83,-91.07,10.00,,,,,018_top_hold_recovery.rst
 073,2026-12-26,2fd21d3,tcm_top,routed repair on run 072's route (synchronizer clock moved),7.86,0.00,10.00,,,,,018_top_hold_recovery.rst
