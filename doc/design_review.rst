@@ -387,6 +387,7 @@ test has not been run yet, the status column says so.
        ``make scan-top-final`` and ``make scan-eco`` shift the final layouts
        along it, and the hand-off carries it.
      - ``make scan-top-final`` and ``make scan-eco``, with their bad cases.
+       Scan-top-final passed on run 070; scan-eco not run yet.
    * - H2
      - serious
      - A routed-repair margin of 6 ps did not cover what came after it. The
@@ -395,7 +396,8 @@ test has not been run yet, the status column says so.
        worse than their views, so flat FF hold would come out near -2 ps.
      - The routed repair keeps 10 ps, as in the ECO. Only the global-route
        margin falls to 6 ps, since the routed repair follows it.
-     - Sign-off hold at FF and ``make flat-timing-final``.
+     - Sign-off hold at FF and ``make flat-timing-final``. Run 070 read
+       +4.7 ps at FF in functional mode and +1.7 ps in shift mode: open.
    * - H3
      - serious
      - The touch-up's flavour swaps repair setup without a hold check. A
@@ -403,7 +405,7 @@ test has not been run yet, the status column says so.
        both went to SLVT.
      - When hold at FF falls below zero after the swaps, the touch-up undoes
        every swap of a hold-fix cell.
-     - Touch-up log and sign-off hold at FF.
+     - Touch-up log of run 070: two swaps undone, hold +4.8 ps after.
    * - H4
      - minor
      - The ECO repairs hold to 10 ps, so a frozen top left at 6 to 10 ps
@@ -418,7 +420,7 @@ test has not been run yet, the status column says so.
        it spends the margin kept for the update.
      - HB4xp67 goes only where 20 ps of setup slack remain, and BUFx2 fixes
        the rest. The specification gives the corrected delays.
-     - Top ECO sign-off, setup at SS.
+     - Top ECO sign-off, setup at SS: not run yet.
    * - H6
      - minor
      - The row buffers' class was predicted at 150 cells, though
@@ -442,7 +444,8 @@ test has not been run yet, the status column says so.
      - Each chain's ends are its flops nearest the ports among those clocked
        within 15 ps of the mean, and the order is set before the port
        registers are balanced.
-     - Sign-off clocks check, port skew.
+     - Sign-off clocks check, port skew: not run yet on a layout with the
+       fix.
    * - H9
      - serious
      - Found by flat timing of run 070. With the lower margins, flat timing
@@ -451,5 +454,6 @@ test has not been run yet, the status column says so.
        flat path.
      - Registers that take a partition output carry 20 ps more hold
        uncertainty in the routed repair.
-     - ``make flat-timing-final``, hold at FF.
+     - ``make flat-timing-final``, hold at FF: not run yet on a layout
+       with the fix.
 
