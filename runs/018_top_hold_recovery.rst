@@ -240,3 +240,37 @@ the mean::
     slack slow setup: worst 7.86 ps, total negative 0.00 ps
     slack fast hold: worst 10.00 ps, total negative 0.00 ps
     hold buffers: 1759
+
+The reroute of run 073's 2,563 repaired nets did not converge. A
+``DRT-1231`` on a skid entry's scan enable restarted it from its first
+pass, and it then stopped at 814 violations for 60 passes (3,909 s), most
+of them spacing on M1 and M2 around kept wires::
+
+    [INFO DRT-0199]   Number of violations = 6651.
+    [INFO DRT-0199]   Number of violations = 920.
+    [ERROR DRT-1231] Pin u_dist.g_skid\[0\].u_skid.head_beat\[142\]$_DFF_P_/SE does not have access point
+    [INFO DRT-0199]   Number of violations = 7478.
+    [INFO DRT-0199]   Number of violations = 1738.
+    [INFO DRT-0199]   Number of violations = 827.
+    [INFO DRT-0199]   Number of violations = 814.
+    Metal Spacing      402    286     28      0      0      0      1      0      1
+
+The reroute stage does not stop on violations it leaves, so the flow went
+on to a final layout, which is not clean and was not signed off. Its
+touch-up took three slew drivers to SLVT and undid no swap for hold, and
+the flow's timing read setup -6.5 ps at SS and hold +3.1 ps at FF. The
+routed repair had grown from 48 cells in run 070 to some 700, nearly all
+for the partitions' outputs, and the reroute with them. The same stall on
+kept wires ended the third scan-balance attempt (record 017), which routed
+every signal net again with the clock rule off the kept clock wires.
+
+What follows from run 073, for the next runs:
+
+- The partition outputs' extra hold uncertainty belongs at global route,
+  where the cells are placed before detailed routing, and not only in the
+  routed repair.
+- The reroute needs the kept-wire treatment of branch ``scan-balance``, and
+  it must fail when violations are left.
+- The shift-mode hold of the pixel inputs (+1.7 ps in run 070, against
+  release 1.0's +4.7 ps) needs the shift mode's reference register in the
+  repair.

@@ -132,7 +132,29 @@ hold-fix cells are counted by `make hold-classes` at FF, on sign-off's
 parasitics for run 065 and on the flow's final extraction, which reads
 every top-level endpoint as sign-off does, for the others.
 
-RELEASE11_TABLE
+| figure | release 1.0 (runs 057, 065) | run 070 | run 073 |
+|---|---|---|---|
+| commit | cfda62c | a4f044b | 2fd21d3 |
+| state | signed off | sign-off FAIL (clocks, electrical); flat FF hold -5.3 ps | RUN073_STATE |
+| hold-fix cells, count | 5,818 | 1,241 | RUN073_CELLS |
+| hold-fix cells, area | 424.13 um2 | 117.59 um2 | RUN073_AREA |
+| scan hops | 3,052 | 99 | RUN073_SCAN |
+| register to register, one tap | 160 | 52 | RUN073_ONE |
+| between taps or clocks | 44 | 31 | RUN073_BETWEEN |
+| partition to top register and back | 1,308 | 455 | RUN073_PARTITION |
+| port to register | 1,028 | 459 | RUN073_PORT |
+| into the row buffers | 226 | 145 | RUN073_ROW |
+| top `cell_area_um2` | 3,081.4 | 2,772.6 | not signed off |
+| top `power_mw` (partitions 4 x 55.85) | 242.09 | 241.99 | not signed off |
+| setup at SS | +3.3 ps | +3.9 ps | RUN073_SETUP |
+| hold at FF, func and shift | +7.0 and +4.7 ps | +4.7 and +1.7 ps | RUN073_HOLD |
+| clock latency and skew (sign-off) | 640 and 201 ps | 631 and 179 ps | not signed off |
+| top ECO change count | 138 (sign-off's count) | run 071 stopped after its repair | not run |
+
+The class counts are at FF. Run 070's figures come from sign-off of that
+layout and its own checks. The changes after run 070 (chain ends, partition
+outputs, the synchronizer's clock, the touch-up's slew pass) answer its
+failures, and run 073 is the first layout with all of them.
 
 ## Release 1.0
 
