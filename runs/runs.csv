@@ -153,3 +153,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 072,2026-12-26,c08db2a,tcm_top,detailed route (5990 to 0 violations in 1889 s),,,,,0,,,018_top_hold_recovery.rst
 072,2026-12-26,c08db2a,tcm_top,routed repair (stopped; pix_in_ready[0] short),-21.83,-91.07,10.00,,,,,018_top_hold_recovery.rst
 073,2026-12-26,2fd21d3,tcm_top,routed repair on run 072's route (synchronizer clock moved),7.86,0.00,10.00,,,,,018_top_hold_recovery.rst
+073,2026-12-26,2fd21d3,tcm_top,reroute of 2563 nets (DRT-1231 restart; stopped at 814 violations after 3909 s),,,,,814,,,018_top_hold_recovery.rst
+073,2026-12-26,2fd21d3,tcm_top,final (unclean layout; 1759 hold-fix cells; 170.34 um2; flow's timing),-6.48,-6.77,3.05,,814,,16599,018_top_hold_recovery.rst

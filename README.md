@@ -15,7 +15,7 @@ Left, the routed partition of run 039 (82 x 225 um): window banks in two
 columns, the current-row SRAM at the south-west corner, the writer (purple)
 at the south end, the SAD lanes (orange), the aligner (red) and the
 compensated unit (green) in the central column. Right, the routed top of
-run 073, release 1.1's work (402 x 268 um, not signed off; release 1.0's
+run 070, release 1.1's work (402 x 268 um, not signed off; release 1.0's
 top of run 041 looks the same at this scale): the four partitions (blue), the distributor
 (orange) in the west strip, the predictor (green) and formatter in the north
 strip, and the two 256x64 buffers in the east strip. Both are drawn by
@@ -45,7 +45,12 @@ and main's top flow differs in how hold is fixed:
 - the touch-up takes drivers of nets over the slew limit to SLVT and
   undoes flavour swaps that leave hold under 3 ps.
 
-RUN073_STATUS
+In staged runs the new flow took the top's hold-fix cells from 5,818
+(424.13 um2) to 1,241 (117.59 um2) in run 070, whose sign-off failed on
+the port skew of a new chain end and on one slew, and whose flat timing
+read -5.3 ps of hold at FF from the partitions into the formatter. Run 073,
+with the fixes for those, did not finish: its reroute stopped at 814
+violations (section Release 1.1).
 
 No `make signoff` of main's flow has run, and the top ECO has not been
 run to the end on a new top, so main's flow is not signed off and release
@@ -53,8 +58,9 @@ run to the end on a new top, so main's flow is not signed off and release
 
 The check counts in this file (29, 30, 30 and 31 for release 1.0) include
 the lock check, which compares the project's locked files with the lock
-beside the clone. A clone without the lock beside it reads that check as
-not applicable, so its counts are 28, 29, 29 and 30 with the same figures.
+beside the clone. Without the lock beside it the check is not applicable,
+as in the staged runs of record 018, which takes one from each count: 28,
+29, 29 and 30, with the other checks and figures unchanged.
 
 Open: release 1.1's clean `make signoff`, its top ECO and release runs;
 the top's scan-chain balance (pending, three attempts); the early clock of
@@ -135,26 +141,33 @@ every top-level endpoint as sign-off does, for the others.
 | figure | release 1.0 (runs 057, 065) | run 070 | run 073 |
 |---|---|---|---|
 | commit | cfda62c | a4f044b | 2fd21d3 |
-| state | signed off | sign-off FAIL (clocks, electrical); flat FF hold -5.3 ps | RUN073_STATE |
-| hold-fix cells, count | 5,818 | 1,241 | RUN073_CELLS |
-| hold-fix cells, area | 424.13 um2 | 117.59 um2 | RUN073_AREA |
-| scan hops | 3,052 | 99 | RUN073_SCAN |
-| register to register, one tap | 160 | 52 | RUN073_ONE |
-| between taps or clocks | 44 | 31 | RUN073_BETWEEN |
-| partition to top register and back | 1,308 | 455 | RUN073_PARTITION |
-| port to register | 1,028 | 459 | RUN073_PORT |
-| into the row buffers | 226 | 145 | RUN073_ROW |
+| state | signed off | sign-off FAIL (clocks, electrical); flat FF hold -5.3 ps | reroute stopped at 814 violations; not signed off |
+| hold-fix cells, count | 5,818 | 1,241 | 1,759 |
+| hold-fix cells, area | 424.13 um2 | 117.59 um2 | 170.34 um2 |
+| scan hops | 3,052 | 99 | 671 |
+| register to register, one tap | 160 | 52 | 45 |
+| between taps or clocks | 44 | 31 | 10 |
+| partition to top register and back | 1,308 | 455 | 462 |
+| port to register | 1,028 | 459 | 468 |
+| into the row buffers | 226 | 145 | 103 |
 | top `cell_area_um2` | 3,081.4 | 2,772.6 | not signed off |
 | top `power_mw` (partitions 4 x 55.85) | 242.09 | 241.99 | not signed off |
-| setup at SS | +3.3 ps | +3.9 ps | RUN073_SETUP |
-| hold at FF, func and shift | +7.0 and +4.7 ps | +4.7 and +1.7 ps | RUN073_HOLD |
+| setup at SS | +3.3 ps | +3.9 ps | -6.5 ps (flow's timing) |
+| hold at FF, func and shift | +7.0 and +4.7 ps | +4.7 and +1.7 ps | +3.1 ps func (flow's timing) |
 | clock latency and skew (sign-off) | 640 and 201 ps | 631 and 179 ps | not signed off |
 | top ECO change count | 138 (sign-off's count) | run 071 stopped after its repair | not run |
 
 The class counts are at FF. Run 070's figures come from sign-off of that
 layout and its own checks. The changes after run 070 (chain ends, partition
 outputs, the synchronizer's clock, the touch-up's slew pass) answer its
-failures, and run 073 is the first layout with all of them.
+failures, and run 073 is the first layout with all of them. Its routed
+repair added some 700 cells for the partitions' outputs, and their 20 ps of
+extra hold uncertainty also padded 570 scan hops into those registers, so
+its count rose to 1,759. The reroute of its 2,563 repaired nets then
+stalled, so its layout is not clean and its flat timing read partial
+parasitics. The next runs move that uncertainty to global route, keep it
+off the scan inputs, and take the reroute of branch `scan-balance`
+(record 018).
 
 ## Release 1.0
 
