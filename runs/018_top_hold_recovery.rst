@@ -274,3 +274,66 @@ What follows from run 073, for the next runs:
 - The shift-mode hold of the pixel inputs (+1.7 ps in run 070, against
   release 1.0's +4.7 ps) needs the shift mode's reference register in the
   repair.
+
+The own checks on run 073's final layout: scan shift along the tree
+stage's chains passed (8 chains, 533 shift cycles), SLVT 8.1% of 16,599
+cells, gated share 93.78%. ``make hold-classes`` counted 1,759 hold-fix
+cells (170.34 um2)::
+
+    scan_hop         671    663     68.48      18.6      19.6       1.9
+    one_tap           45     44      4.59     125.0     143.8      13.4
+    between_taps      10     10      1.02     329.9     349.1      34.0
+    partition        462    249     45.64     334.2     331.9      33.3
+    port             468    412     40.10       0.0     404.6      20.2
+    row_buffer       103     98     10.51     334.6     371.3      35.3
+
+The scan hops rose from 99 to 671, with 19 ps of latency below their common
+point, because the partitions' loads are scan flops too, and the 20 ps of
+extra hold uncertainty on their clock pins padded the hops into them. The
+uncertainty belongs on the functional paths alone, with the shift enable
+held at 0 for that pass. Flat timing read partial parasitics of the
+unclean layout and failed (func FF hold -27.6 ps), which says nothing of
+the fix.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (runs 057, 065)
+     - run 070
+     - run 073
+   * - hold-fix cells
+     - 5,818, 424.13 um2
+     - 1,241, 117.59 um2
+     - 1,759, 170.34 um2
+   * - top cells
+     - 20,673
+     - 16,074
+     - 16,599
+   * - top ``cell_area_um2``, ``power_mw``
+     - 3,081.4 um2, 242.09 mW
+     - 2,772.6 um2, 241.99 mW
+     - not signed off
+   * - setup at SS, hold at FF (func, shift)
+     - +3.3 ps, +7.0 and +4.7 ps
+     - +3.9 ps, +4.7 and +1.7 ps
+     - -6.5 ps, +3.1 ps (flow's timing)
+   * - clock latency and skew (sign-off)
+     - 640 ps, 201 ps
+     - 631 ps, 179 ps
+     - not signed off
+   * - sign-off
+     - SIGNOFF PASS
+     - FAIL: clocks, electrical
+     - not run: reroute at 814 violations
+   * - top ECO change count
+     - 138
+     - run 071 stopped after its repair
+     - not run
+
+Not run: ``make signoff`` on main's flow, the top ECO to its end on a
+release 1.1 top, ``signoff run --release``. The partition and its ECO were
+taken from release 1.0's build and not rebuilt.
