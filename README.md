@@ -236,6 +236,7 @@ Python 3.11 with NumPy.
     make search-eco top-eco  # the ECO of each level on the frozen databases and the updated kit
     make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in build/handoff
     make pictures      # layout pictures in doc/images
+    make hold-classes  # the top's hold-fix cells by path class at SS and FF, against half of release 1.0's
 
 Each stage writes its database under `build/`, and make restarts from the
 stage whose inputs changed. `build/` may be a link to a cache folder. Every
