@@ -19,7 +19,7 @@ all: place
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP --top-module tcm_top \
 	  $$(python3 scripts/design_files.py designs/tcm_top.json) \
-	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
+	  rtl/macros/fakeram7_64x256.sv $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 
 model:

@@ -45,14 +45,24 @@ module tcm_pixel_dist (
     logic [3:0]            head_sof;
     logic [3:0][3:0]       head_frame;
 
-    logic [3:0]            synced;       // seen a frame start after the noted one
     logic [3:0]            discarding;   // beats are dropped up to the next frame start
     logic [3:0]            decided;      // head frame start checked and to be forwarded
     logic [3:0][1:0]       copy_in_use;
     logic [3:0][1:0]       copy_seen;    // partition has checked the frame start of the copy's frame
     logic [1:0][3:0]       copy_needed;  // partition has not passed the copy's frame yet
-    logic                  noted_valid;
-    logic [3:0]            noted_frame;
+
+    logic                  running;      // common frame found after the core reset
+    logic [3:0]            reported;     // first frame start after the reset waits at the head
+    logic [3:0][3:0]       reported_frame;
+    logic [3:0]            needed;       // partition must report before the common frame is found
+    logic                  decide;
+    logic [3:0]            newest_frame; // newest frame reported by a needed partition
+    logic [3:0]            before_newest;
+    logic [3:0]            common_step;
+    logic [3:0]            decide_frame; // one before the common frame
+    logic [3:0]            last_frame;   // last captured frame, or the noted one before the common frame
+    logic                  last_clk;
+    logic                  report_clk;
 
     logic                  config_live;      // enabled with a nonzero size
     logic [7:0]            config_width;
@@ -63,21 +73,22 @@ module tcm_pixel_dist (
     logic [1:0]            copy_live;    // enabled with a nonzero size
 
     logic [3:0]            check_wait;
-    logic [3:0]            check_discard;
-    logic [3:0]            check_capture;
-    logic [3:0]            check_hold;
+    logic [3:0]            check_ready;
+    logic [3:0]            check_next;   // one after the last captured frame
+    logic [3:0]            check_old;    // before the last captured frame and in no copy
     logic [3:0]            check_pick;
     logic [1:0]            check_index;
     logic                  new_live;
     logic                  check_fire;     // registered decision is applied this cycle
     logic [3:0]            check_one_hot;
-    logic                  pick_discard;
+    logic                  pick_report;
+    logic                  pick_old;
     logic                  pick_capture;
+    logic                  pick_take;
     logic                  pick_live;
     logic [3:0]            pick_frame;
     logic                  pick_index_valid;
     logic [1:0]            pick_index;
-    logic                  note_clk;
     logic                  capture_clk;
 
     logic [3:0]            forward_ready;
@@ -125,27 +136,35 @@ module tcm_pixel_dist (
     end
 
     // FRAME START CHECK
-    // One frame start is checked per cycle, lowest partition first.
+    // One frame start is checked per cycle, lowest partition first. Frames are captured in
+    // order, so a partition that reaches a later frame start waits for the frames between.
     assign new_live = config_live;
 
     for (genvar d = 0; d < 4; d++) begin : g_check
-        logic copy_bit;
-        logic tag_match;
+        logic       copy_bit;
+        logic       tag_match;
+        logic [3:0] frame_step;
+        logic       slot_busy;
 
-        assign copy_bit         = head_frame[d][0];
-        assign tag_match        = copy_valid[copy_bit] && (copy_tag[copy_bit] == head_frame[d]);
-        assign check_wait[d]    = head_valid[d] && head_sof[d] && !decided[d] && !pick_index_valid;
-        assign check_discard[d] = !synced[d] && (!noted_valid || (head_frame[d] == noted_frame));
-        assign check_hold[d]    = copy_valid[copy_bit] && (copy_needed[copy_bit] != 4'd0) && !tag_match;
-        assign check_capture[d] = !tag_match;
+        assign copy_bit       = head_frame[d][0];
+        assign tag_match      = copy_valid[copy_bit] && (copy_tag[copy_bit] == head_frame[d]);
+        assign frame_step     = head_frame[d] - last_frame;
+        assign slot_busy      = copy_valid[copy_bit] && (copy_needed[copy_bit] != 4'd0);
+        assign check_next[d]  = !tag_match && (frame_step == 4'd1);
+        assign check_old[d]   = !tag_match && ((frame_step == 4'd0) || (frame_step > 4'd8));
+        assign check_wait[d]  = head_valid[d] && head_sof[d] && !decided[d] && !pick_index_valid;
+        assign check_ready[d] = running ? (tag_match || check_old[d] || (check_next[d] && !slot_busy))
+                                        : !reported[d];
     end
 
     // A copy stays while a partition works on its frame, and also while a partition with a
-    // row in that frame has not reached its frame start yet. The second rule covers a
-    // partition that lags behind a dropped frame or a frame in which the others have no row.
+    // row in that frame has not reached its frame start yet. A dropped frame's height need
+    // not describe what the DMA sends, so its copy waits for no partition that has not
+    // reached it, and such a partition later discards the frame as an old one.
     for (genvar b = 0; b < 2; b++) begin : g_needed
         for (genvar p = 0; p < 4; p++) begin : g_partition
-            assign copy_needed[b][p] = copy_in_use[p][b] || (!copy_seen[p][b] && (copy_height[b] > 8'(p)));
+            assign copy_needed[b][p] = copy_in_use[p][b]
+                                       || (copy_live[b] && !copy_seen[p][b] && (copy_height[b] > 8'(p)));
         end
     end
 
@@ -155,7 +174,7 @@ module tcm_pixel_dist (
         check_pick  = 4'd0;
         check_index = 2'd0;
         for (int d = 3; d >= 0; d--) begin
-            if (check_wait[d] && (check_discard[d] || !check_hold[d])) begin
+            if (check_wait[d] && check_ready[d]) begin
                 check_pick  = 4'd1 << d;
                 check_index = 2'(d);
             end
@@ -172,30 +191,100 @@ module tcm_pixel_dist (
 
     always_ff @(posedge clk) begin
         pick_index   <= check_index;
-        pick_discard <= check_discard[check_index];
-        pick_capture <= check_capture[check_index] && !check_discard[check_index];
+        pick_report  <= !running;
+        pick_old     <= check_old[check_index];
+        pick_capture <= check_next[check_index];
         pick_frame   <= head_frame[check_index];
     end
 
     assign check_fire    = pick_index_valid;
     assign check_one_hot = check_fire ? (4'd1 << pick_index) : 4'd0;
+    assign pick_take     = !pick_report && !pick_old;
     assign pick_live     = pick_capture ? new_live : copy_live[pick_frame[0]];
+
+    // COMMON FRAME AFTER A CORE RESET
+    // Every partition holds its first frame start after the reset, and the first one checked
+    // is noted. Partition 0 has a row in every frame, and the partitions below the height of
+    // an enabled next frame have rows too. Once these have reported, none of them can have
+    // taken the frame start of the newest reported frame before the reset, so the common
+    // frame is the later of that frame and the one after the noted one.
+    for (genvar p = 0; p < 4; p++) begin : g_report
+        assign needed[p] = (p == 0) || (config_live && (config_height > 8'(p)));
+    end
+
+    assign decide = !running && !check_fire && ((reported | ~needed) == 4'hf);
+
+    always_comb begin
+        logic [3:0] step;
+
+        newest_frame = reported_frame[0];
+        for (int p = 1; p < 4; p++) begin
+            step = reported_frame[p] - newest_frame;
+            if (needed[p] && (step != 4'd0) && !step[3]) begin
+                newest_frame = reported_frame[p];
+            end
+        end
+    end
+
+    assign before_newest = newest_frame - 4'd1;
+    assign common_step   = before_newest - last_frame;
+    assign decide_frame  = ((common_step != 4'd0) && !common_step[3]) ? before_newest : last_frame;
+
+    clock_gate u_report_gate (
+        .clk         (clk),
+        .enable      ((check_fire && pick_report) || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (report_clk)
+    );
+
+    always_ff @(posedge report_clk) begin
+        for (int p = 0; p < 4; p++) begin
+            if (!reset_n) begin
+                reported_frame[p] <= 4'd0;
+            end else if (pick_index == 2'(p)) begin
+                reported_frame[p] <= pick_frame;
+            end
+        end
+    end
+
+    clock_gate u_last_gate (
+        .clk         (clk),
+        .enable      ((check_fire && pick_take && pick_capture) || (check_fire && pick_report && (reported == 4'd0))
+                      || decide || !reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+        if (!reset_n) begin
+            last_frame <= 4'd0;
+        end else if (decide) begin
+            last_frame <= decide_frame;
+        end else begin
+            last_frame <= pick_frame;
+        end
+    end
 
     // FRAME STATE
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            synced      <= 4'd0;
+            running     <= 1'b0;
+            reported    <= 4'd0;
             discarding  <= 4'hf;
             decided     <= 4'd0;
             copy_in_use <= '0;
             copy_seen   <= '0;
-            noted_valid <= 1'b0;
         end else begin
+            if (decide) begin
+                running <= 1'b1;
+            end
+
             if (check_fire) begin
-                if (pick_discard) begin
-                    noted_valid <= 1'b1;
+                if (pick_report) begin
+                    reported[pick_index] <= 1'b1;
+                end else if (pick_old) begin
+                    discarding[pick_index] <= 1'b1;
                 end else begin
-                    synced[pick_index]     <= 1'b1;
                     discarding[pick_index] <= !pick_live;
                     decided[pick_index]    <= pick_live;
                 end
@@ -206,14 +295,14 @@ module tcm_pixel_dist (
                     decided[d] <= 1'b0;
                 end
                 for (int b = 0; b < 2; b++) begin
-                    if (check_fire && !pick_discard && (pick_frame[0] == 1'(b))) begin
+                    if (check_fire && pick_take && (pick_frame[0] == 1'(b))) begin
                         if (pick_index == 2'(d)) begin
                             copy_seen[d][b] <= 1'b1;
                         end else if (pick_capture) begin
                             copy_seen[d][b] <= 1'b0;
                         end
                     end
-                    if (check_fire && !pick_discard && pick_live && (pick_index == 2'(d))
+                    if (check_fire && pick_take && pick_live && (pick_index == 2'(d))
                         && (pick_frame[0] == 1'(b))) begin
                         copy_in_use[d][b] <= 1'b1;
                     end else if (frame_done[d] && (done_copy[d] == 1'(b))) begin
@@ -222,18 +311,6 @@ module tcm_pixel_dist (
                 end
             end
         end
-    end
-
-    // Only the first frame start after a core reset is noted; later discards leave it alone.
-    clock_gate u_note_gate (
-        .clk         (clk),
-        .enable      ((check_fire && pick_discard && !noted_valid) || !reset_n),
-        .test_enable (scan_en),
-        .gated_clk   (note_clk)
-    );
-
-    always_ff @(posedge note_clk) begin
-        noted_frame <= pick_frame;
     end
 
     // CAPTURED COPIES
@@ -247,7 +324,7 @@ module tcm_pixel_dist (
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      ((check_fire && pick_capture && (pick_frame[0] == 1'(b))) || !reset_n),
+            .enable      ((check_fire && pick_take && pick_capture && (pick_frame[0] == 1'(b))) || !reset_n),
             .test_enable (scan_en),
             .gated_clk   (copy_clk)
         );
@@ -276,7 +353,7 @@ module tcm_pixel_dist (
 
     clock_gate u_capture_gate (
         .clk         (clk),
-        .enable      ((check_fire && pick_capture) || !reset_n),
+        .enable      ((check_fire && pick_take && pick_capture) || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)
     );
@@ -293,7 +370,7 @@ module tcm_pixel_dist (
         .clk       (clk),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
-        .increment (check_fire && pick_capture),
+        .increment (check_fire && pick_take && pick_capture),
         .count     (frame_count)
     );
 
@@ -328,7 +405,7 @@ module tcm_pixel_dist (
         assign eligible[d]      = forward_ready[d] && ready_seen[d] && (offer_wait[d] == 2'd0);
         assign skid_pop[d]      = grant[d]
                                   || (head_valid[d] && discarding[d] && !head_sof[d])
-                                  || (check_one_hot[d] && (pick_discard || !pick_live));
+                                  || (check_one_hot[d] && (pick_old || (pick_take && !pick_live)));
     end
 
     assign pix_valid = broadcast_for;
