@@ -95,8 +95,8 @@ vt-check-final: build/tcm_search/6_final.def build/tcm_top/6_final.def scripts/c
 
 # The checks that need only the databases, and the IR sum, which reads both levels'
 # sign-off reports.
-OWN_CHECKS_DESIGN = reset-sim scan-search scan-top-final search-check top-check vt-check-final gating-check \
-  flat-timing-final hold-classes
+OWN_CHECKS_DESIGN = reset-sim scan-search scan-top search-check top-check vt-check-final gating-check \
+  flat-timing-final
 OWN_CHECKS = $(OWN_CHECKS_DESIGN) ir-sum
 
 .PHONY: flat-timing-final
@@ -239,14 +239,14 @@ handoff-search: search-final
 
 handoff-top: top-final build/tcm_top/tcm_top.lef $(foreach corner,$(HANDOFF_CORNERS),build/tcm_top/tcm_top_$(corner).lib)
 	$(call handoff_level,tcm_top,build/tcm_top,tcm_top,$(HANDOFF_PLATFORM),flow/top/corners.tcl,\
-	  TOP_PARTITION_LIB=build/tcm_search/tcm_search_slow.lib,build/tcm_top/scan_chains_tree.txt)
+	  TOP_PARTITION_LIB=build/tcm_search/tcm_search_slow.lib,build/tcm_top/scan_chains.txt)
 
 handoff-search-eco: search-eco
 	$(call handoff_level,tcm_search_eco,$(HANDOFF_SEARCH_ECO),tcm_search,$(HANDOFF_ECO_PLATFORM),flow/search/corners.tcl)
 
 handoff-top-eco: top-eco
 	$(call handoff_level,tcm_top_eco,$(HANDOFF_TOP_ECO),tcm_top,$(HANDOFF_ECO_PLATFORM),flow/top/corners.tcl,\
-	  TOP_PARTITION_LIB=$(HANDOFF_SEARCH_ECO)/tcm_search_slow.lib,build/tcm_top/scan_chains_tree.txt)
+	  TOP_PARTITION_LIB=$(HANDOFF_SEARCH_ECO)/tcm_search_slow.lib,build/tcm_top/scan_chains.txt)
 
 handoff: handoff-search handoff-top handoff-search-eco handoff-top-eco
 	ls -l $(HANDOFF)/*

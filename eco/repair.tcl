@@ -402,23 +402,8 @@ if {$new_cells} {
 # left every hold path at +5.9 ps or more at FF, and one scan path came out of the
 # route at -0.06 ps, its capturing register clocked 0.4 ps later than before.
 set hold_margin 10
-set partition_loads {}
-if {$level eq "top"} {
-  # As in the frozen top's routed repair, the registers that take a partition output
-  # carry 20 ps more hold uncertainty while the repair runs, since the views read those
-  # paths up to 18 ps longer at FF than flat timing does.
-  foreach path [find_timing_paths -from [get_cells -filter "ref_name == tcm_search"] -path_delay min \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set end [get_property $path endpoint]
-    if {[$end is_top_level_port]} continue
-    set clock_pin [get_pins -quiet [get_full_name [$end instance]]/CLK]
-    if {$clock_pin ne ""} { lappend partition_loads [get_full_name $clock_pin] }
-  }
-  set partition_loads [lsort -unique $partition_loads]
-  set_clock_uncertainty -hold 28 [get_pins $partition_loads]
-  unset_case_analysis [get_ports scan_en]
-}
-if {$new_cells && [sta::time_sta_ui [worst_slack min]] < $hold_margin} {
+if {$level eq "top"} { unset_case_analysis [get_ports scan_en] }
+if {$new_cells && [worst_slack min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin
 }
 set_case_analysis 0 [get_ports scan_en]
@@ -429,19 +414,8 @@ set_case_analysis 0 [get_ports scan_en]
 # mv_valid), so the top repairs to a 20 ps margin. Buffers of the frozen layout stay, since
 # none of its cells may go.
 set setup_margin [expr {$level eq "top" ? 20 : 5}]
-if {$new_cells && [sta::time_sta_ui [worst_slack max]] < $setup_margin} {
+if {$new_cells && [worst_slack max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-}
-
-# The setup repair sizes cells up on paths that hold shares. Where that takes hold at the
-# top below zero, hold is repaired once more (run 071: -13.6 ps at FF after it).
-if {$level eq "top"} {
-  unset_case_analysis [get_ports scan_en]
-  if {$new_cells && [sta::time_sta_ui [worst_slack min]] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-  set_case_analysis 0 [get_ports scan_en]
-  set_clock_uncertainty -hold 8 [get_pins $partition_loads]
 }
 report_corner_slack
 

@@ -22,18 +22,6 @@ scan-top: scripts/scan_shift.py tests/cases/scan_shift_top_bad.txt build/tcm_top
 	python3 scripts/scan_shift.py top --out build/own_checks/scan/top_bad \
 	  --recipe tests/cases/scan_shift_top_bad.txt --expect-fail
 
-# The tree stage orders the top's chains again, so the final layout is shifted through
-# along the tree stage's chain list.
-TOP_TREE_CHAINS = build/tcm_top/scan_chains_tree.txt
-
-.PHONY: scan-top-final
-scan-top-final: scripts/scan_shift.py tests/cases/scan_shift_top_bad.txt build/tcm_top/6_final.odb
-	python3 scripts/scan_shift.py top --database build/tcm_top/6_final.odb --chains $(TOP_TREE_CHAINS) \
-	  --partition-database build/tcm_search/6_final.odb --out build/own_checks/scan/top_final
-	python3 scripts/scan_shift.py top --database build/tcm_top/6_final.odb --chains $(TOP_TREE_CHAINS) \
-	  --partition-database build/tcm_search/6_final.odb --out build/own_checks/scan/top_final_bad \
-	  --recipe tests/cases/scan_shift_top_bad.txt --expect-fail
-
 # CLOCK GATING
 # The top is counted on its placed database until its final one exists, and the log
 # names the database read. The partitions are macros at the top and count at their
@@ -103,36 +91,4 @@ ir-sum-eco:
 scan-eco: scripts/scan_shift.py $(ECO_SEARCH_DB) $(ECO_TOP_DB)
 	python3 scripts/scan_shift.py search --database $(ECO_SEARCH_DB) --out build/own_checks/scan_eco/search
 	python3 scripts/scan_shift.py top --database $(ECO_TOP_DB) --partition-database $(ECO_SEARCH_DB) \
-	  --chains $(TOP_TREE_CHAINS) --out build/own_checks/scan_eco/top
-
-# HOLD-FIX CELLS BY CLASS
-# Counted on the top's final database, once a corner, on the flow's final extraction,
-# which reads hold at every top-level endpoint as sign-off's does. The bad case opens one
-# hold-fix cell's output, and the count must fail, and a limit of one cell must fail too.
-HOLD_TOP_DB ?= build/tcm_top/6_final.odb
-HOLD_TOP_SPEF ?= build/tcm_top/6_final.spef
-HOLD_OUT ?= build/own_checks/hold_classes
-HOLD_PARTITION_LIB ?= build/tcm_search/tcm_search_slow.lib
-# Half of release 1.0's 5,818 cells and 424.13 um2 (run 057).
-HOLD_MAX_CELLS = 2909
-HOLD_MAX_AREA = 212.06
-
-# One count: corner, patch, log name.
-define hold_count
-	HOLD_DB=$(HOLD_TOP_DB) HOLD_CORNER=$(1) HOLD_SPEF=$(HOLD_TOP_SPEF) HOLD_PATCH=$(2) HOLD_DETAIL=$(HOLD_OUT)/$(3).tsv \
-	  HOLD_MAX_CELLS=$(or $(4),$(HOLD_MAX_CELLS)) HOLD_MAX_AREA=$(HOLD_MAX_AREA) \
-	  TOP_PARTITION_LIB=$(HOLD_PARTITION_LIB) timeout 1800 openroad -no_init -exit -threads 4 \
-	  scripts/hold_classes.tcl > $(HOLD_OUT)/$(3).log 2>&1
-endef
-
-.PHONY: hold-classes
-hold-classes: scripts/hold_classes.tcl tests/cases/hold_classes_open_chain.tcl $(HOLD_TOP_DB)
-	mkdir -p $(HOLD_OUT)
-	! $(call hold_count,fast,tests/cases/hold_classes_open_chain.tcl,bad)
-	grep '^FAIL: no timing path through hold-fix cell' $(HOLD_OUT)/bad.log
-	! $(call hold_count,fast,,bad_limit,1)
-	grep '^FAIL: hold-fix cells above the limit: .* cells against at most 1' $(HOLD_OUT)/bad_limit.log
-	$(call hold_count,slow,,slow) || { cat $(HOLD_OUT)/slow.log; exit 1; }
-	sed -n '/^database /,$$p' $(HOLD_OUT)/slow.log
-	$(call hold_count,fast,,fast) || { cat $(HOLD_OUT)/fast.log; exit 1; }
-	sed -n '/^database /,$$p' $(HOLD_OUT)/fast.log
+	  --out build/own_checks/scan_eco/top

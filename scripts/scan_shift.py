@@ -304,7 +304,6 @@ def main():
     parser.add_argument("--expect-fail", action="store_true")
     parser.add_argument("--database", type=Path, help="layout to simulate, the placed one by default")
     parser.add_argument("--partition-database", type=Path, help="layout that gives the partition's ports")
-    parser.add_argument("--chains", type=Path, help="chain list, the scan stage's by default")
     options = parser.parse_args()
 
     start = time.time()
@@ -314,7 +313,7 @@ def main():
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
 
-    chains = read_chains(options.chains or build / "scan_chains.txt")
+    chains = read_chains(build / "scan_chains.txt")
     netlist = out / f"{level['top']}.v"
     write_netlist((options.database or build / "3_place.odb").resolve(), netlist, out)
     edited = apply_recipe(options.recipe, netlist, chains) if options.recipe else []

@@ -110,18 +110,3 @@ proc report_hold_buffers {} {
   puts "hold buffers: $total"
   dict for {class count} $classes { puts [format "hold buffers %s: %d" $class $count] }
 }
-
-# HOLD REPAIR
-# The platform bars every *xp* cell, and with them the kit's delay cells, so that each
-# hold fix was a chain of BUFx2 (15 ps at FF). HB4xp67 gives 36 ps at FF in 1.4 times
-# the area, and is freed for hold repair alone. It costs up to 110 ps at SS, so it goes
-# only where 20 ps of setup slack stay for the kit update's wire load, which the ECO
-# cannot recover on a cell that its dont-use list bars. The other paths are repaired in
-# a second pass with the default buffer.
-proc repair_hold {args} {
-  set delay_cell [get_lib_cells HB4xp67_ASAP7_75t_R]
-  unset_dont_use $delay_cell
-  repair_timing -hold -setup_margin 20 {*}$args
-  set_dont_use $delay_cell
-  repair_timing -hold {*}$args
-}

@@ -725,9 +725,6 @@ estimate_parasitics -placement
 puts [format "cts: synchronizer clocked at %.1f ps at SS from %s, target %.1f ps" \
   [get_property [timer_pin $sync_inst CLK] arrival_max_rise] [[lindex $best 1] getName] $sync_target]
 
-source flow/top/scan_order.tcl
-estimate_parasitics -placement
-
 # PORT REGISTERS
 # Port budgets count from the registers' mean arrival, and sign-off holds the registers on
 # port paths within 5% of the period of it. The skid buffers' ungated count and ready
@@ -810,16 +807,20 @@ detailed_placement
 write_db build/tcm_top/4_1_tree.odb
 
 # REPAIR
-# Budgets count from the built tree from here on. Hold is repaired once, at global route,
-# where the clock wires have layers. Run 057 repaired it here on placement estimates
-# (3,284 cells) and global route then found 2,426 more paths short, while cells added
-# here for paths that global route reads longer could not be taken back.
+# Budgets count from the built tree from here on, and the shift enable stays free as in
+# placement, so that the chains get hold repair. The 5 ps of hold margin covers the
+# difference between these wire estimates and routed wires.
 set ::clock_tree_built 1
 read_sdc constraints/tcm_top.func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_corner_slack
 repair_design
+repair_timing -setup -repair_tns 100 -skip_pin_swap
+# The partitions' registers are clocked 10 to 20 ps after the top's at FF (see the
+# partition delay above), so every path into a partition needs hold delay. That took more
+# than the resizer's default of 20% new buffers.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 detailed_placement
 check_placement -verbose

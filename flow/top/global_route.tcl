@@ -32,10 +32,10 @@ report_corner_slack
 # that this estimate had under the 0.32 ns limit (run 035), so the margin is 25%.
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -repair_tns 100 -skip_pin_swap
-# The margin is the estimate's error against sign-off: of the 1,886 endpoints that run
-# 057 repaired to a margin of 15 ps here, sign-off read 1% more than 5.7 ps lower and
-# none more than 8.5 ps. What the routed trim moves is left to the routed repair.
-repair_hold -hold_margin 6 -max_buffer_percent 40
+# Extraction after detailed routing read FF hold up to 12 ps below this estimate on the
+# pixel inputs (run 030: -7.6 ps with a margin of 5). Nothing after this stage can add a
+# cell: a repair on the routed design made the router route every net again.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 repair_timing -setup -repair_tns 100 -skip_pin_swap
 global_route -start_incremental
 detailed_placement

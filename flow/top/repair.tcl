@@ -79,49 +79,6 @@ foreach net [$block getNets] {
 }
 global_connect
 
-# SYNCHRONIZER CLOCK
-# The tree stage clocks the core synchronizer's second stage 40 ps ahead of the mean at
-# SS on placement estimates, for its paths to pix_in_ready and res_out_valid. Routed,
-# it came 33 ps after the mean (run 070, second route: pix_in_ready[0] -21.8 ps at SS
-# after the repair). Its clock pin moves to the tree net within 60 um whose extracted
-# arrival comes nearest to 40 ps ahead of the mean. The move is made before the timer's
-# parasitics are set up for the repairs, which refuse a netlist changed behind them.
-source flow/top/clock_groups.tcl
-set ::clock_tree_built 1
-read_sdc constraints/tcm_top.func.sdc
-read_spef -corner slow build/tcm_top/5_2_route.spef
-read_spef -corner fast build/tcm_top/5_2_route.spef
-set sync_inst [$block findInst {u_core_rst_sync.reset_n$_DFF_P_}]
-if {$sync_inst eq "NULL"} { error "repair: no synchronizer second stage" }
-set sync_clock [$sync_inst findITerm CLK]
-lassign [$sync_clock getAvgXY] found sync_x sync_y
-set sync_target [expr {[mean_arrival [register_clock_pins core_clk] max] - 40.0}]
-set sync_before [get_property [timer_pin $sync_inst CLK] arrival_max_rise]
-set best {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || $net eq [$sync_clock getNet]} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver eq "" || ![regexp {^(clkbuf_|core_clk_tap_)} [[$driver getInst] getName]]} continue
-  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  lassign [$driver getAvgXY] found x y
-  if {(abs($x - $sync_x) + abs($y - $sync_y)) / double($micron) > 60.0} continue
-  set late [get_property [timer_pin [$driver getInst] Y] arrival_max_rise]
-  if {$best eq "" || abs($late - $sync_target) < [lindex $best 0]} {
-    set best [list [expr {abs($late - $sync_target)}] $net $late]
-  }
-}
-if {$best eq ""} { error "repair: no tree net within 60 um of the synchronizer" }
-if {abs([lindex $best 2] - $sync_target) < abs($sync_before - $sync_target)} {
-  lappend clock_nets [[$sync_clock getNet] getName] [[lindex $best 1] getName]
-  $sync_clock disconnect
-  $sync_clock connect [lindex $best 1]
-  puts [format "repair: synchronizer from %.1f ps at SS to a net at %.1f ps, target %.1f ps" \
-    $sync_before [lindex $best 2] $sync_target]
-}
-
 # EXTRACTED TIMING
 # The routed wires' own parasitics stay on every net that keeps its pins. The resizer
 # estimates the nets that it changes from placement, and it is told that the design is
@@ -267,48 +224,17 @@ puts "repair: $gate_buffers buffers in front of clock gates"
 
 # NEW CELLS
 # Hold buffers and new sizes follow on the extracted wires, with the shift enable free
-# so that the chains get their delay too. This extraction reads every top-level endpoint
-# as sign-off does (run 057: equal at all 12,313), but the reroute and the touch-up that
-# follow took 2.7 to 5.3 ps of hold (runs 041 and 063), and flat timing read hold inside
-# the partitions 4 to 6 ps worse than their views, so the margin stays at 10 ps.
-# The partitions' views read their output paths longer at FF than flat timing does (run
-# 070: u_search3's res_data[12] 249 ps in the view against 231 ps flat, and flat hold
-# -5.3 ps into u_fmt where the views gave +12.5 ps). The registers that take a partition
-# output therefore carry 20 ps more hold uncertainty while the repair runs. Sign-off
-# times the views with the SDC's own 8 ps.
-set partition_loads {}
-foreach path [find_timing_paths -from [get_cells -filter "ref_name == tcm_search"] -path_delay min \
-                -group_path_count 100000 -endpoint_path_count 1] {
-  set end [get_property $path endpoint]
-  if {[$end is_top_level_port]} continue
-  set clock_pin [get_pins -quiet [get_full_name [$end instance]]/CLK]
-  if {$clock_pin ne ""} { lappend partition_loads [get_full_name $clock_pin] }
-}
-set partition_loads [lsort -unique $partition_loads]
-puts "repair: [llength $partition_loads] registers take a partition output"
-set_clock_uncertainty -hold 28 [get_pins $partition_loads]
-
+# so that the chains get their delay too. Flat timing read hold inside the partitions
+# 4 to 6 ps worse than their views, which the margin of 10 ps covers.
 unset_case_analysis [get_ports scan_en]
-if {[sta::time_sta_ui [worst_slack min]] < 10} {
-  repair_hold -hold_margin 10 -max_buffer_percent 5
+if {[worst_slack min] < 0} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 }
 set_case_analysis 0 [get_ports scan_en]
-set_clock_uncertainty -hold 8 [get_pins $partition_loads]
 if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 }
 repair_design -slew_margin 10 -cap_margin 10
-
-# The slew repair can speed up a path that the hold repair has just padded (run 070: a
-# repeater behind an HB4xp67 left u_mfrow1's wd_in[15] 9.4 ps short at FF), so hold is
-# repaired once more where it fell short.
-unset_case_analysis [get_ports scan_en]
-set_clock_uncertainty -hold 28 [get_pins $partition_loads]
-if {[sta::time_sta_ui [worst_slack min]] < 0} {
-  repair_hold -hold_margin 10 -max_buffer_percent 5
-}
-set_case_analysis 0 [get_ports scan_en]
-set_clock_uncertainty -hold 8 [get_pins $partition_loads]
 puts "repair: after repair"
 report_corner_slack
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1

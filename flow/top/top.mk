@@ -54,8 +54,8 @@ top-check: $(TOP_BUILD)/3_place.odb scripts/check_top_floorplan.py tests/cases/t
 	! python3 scripts/check_top_floorplan.py --layout tests/cases/top_layout_bad.txt > $(TOP_BUILD)/check_bad_case.txt
 	grep -q 'FAIL: channel west of u_search2' $(TOP_BUILD)/check_bad_case.txt
 
-top-early: $(TOP_BUILD)/1_synth.v
-	signoff run signoff/tcm_top.toml --early $(TOP_BUILD)/1_synth.v
+top-early: $(TOP_BUILD)/3_place.odb
+	signoff run signoff/tcm_top.toml --early $(TOP_BUILD)/3_place.odb
 
 # STAGES AFTER PLACEMENT
 # One OpenROAD session for a stage, logged; the log's tail shows on a failure. A third
@@ -78,7 +78,7 @@ endef
 top-cts: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/logs/4_cts_fast.log
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/top/clock_groups.tcl flow/top/corners.tcl $(TOP_SDC) \
-                        flow/top/scan_order.tcl $(TOP_VIEWS)
+                        $(TOP_VIEWS)
 	$(call top_stage,4_cts,flow/top/cts.tcl)
 
 $(TOP_BUILD)/logs/4_cts_fast.log: $(TOP_BUILD)/4_cts.odb flow/top/corner.tcl
