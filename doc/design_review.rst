@@ -15,9 +15,7 @@ in front of each tap, clock nets routed on M4 to M7, and a trim of the
 routed tree), and a reading of the requirements and the new clock section
 by a reviewer who had no part in it found C1 to C4. The shared delay was
 dropped again after run 040's first tree. Reading runs 031 to 035 gave F1 to
-F8. Release 1.1 changes how the top's hold is fixed (specification, section
-Hold fixing), and a reading of the requirements and that section by a
-reviewer who had no part in it found H1 to H7.
+F8.
 The last column names the test or run that must show each fix. Where that
 test has not been run yet, the status column says so.
 
@@ -149,10 +147,14 @@ test has not been run yet, the status column says so.
        partitions started that frame and partition 3 waited for the one
        after, so the block hung or mixed frames.
      - A 4-bit frame number comes with ``pix_in_sof``. After a core reset
-       every partition discards beats until the first frame start whose
-       number differs from the first one seen.
-     - Bench run with the reset placed in that window, results equal to the
-       model.
+       every partition holds its first frame start. Once partition 0 and
+       the partitions below an enabled next frame's height hold one, all
+       start at the later of the frame after the first one seen and the
+       newest held frame, and discard the frames before it. Frames are
+       captured in order.
+     - Bench run with the reset placed in that window, and the runs with
+       partition 0 a frame ahead and behind at the reset, results equal to
+       the model.
    * - S4
      - serious
      - The configuration was taken "at frame start", but the partitions start
@@ -377,83 +379,3 @@ test has not been run yet, the status column says so.
      - Each clean run is recorded with ``--record``.
      - ``runs/signoff.csv``: partition run 039, top run 041, partition ECO
        run 053, top ECO run 054.
-   * - H1
-     - serious
-     - The tree stage orders the top's chains again, but the scan shift
-       check read the scan stage's order and simulated the placed layout.
-       On the ECO's layout every top chain would then report flops off their
-       places, and the final order would never be simulated.
-     - The tree stage writes its order to ``scan_chains_tree.txt``.
-       ``make scan-top-final`` and ``make scan-eco`` shift the final layouts
-       along it, and the hand-off carries it.
-     - ``make scan-top-final`` and ``make scan-eco``, with their bad cases.
-       Scan-top-final passed on run 070; scan-eco not run yet.
-   * - H2
-     - serious
-     - A routed-repair margin of 6 ps did not cover what came after it. The
-       reroute and the touch-up took 2.7 to 5.3 ps of hold in runs 041 and
-       063, and flat timing reads hold inside the partitions 4 to 6 ps
-       worse than their views, so flat FF hold would come out near -2 ps.
-     - The routed repair keeps 10 ps, as in the ECO. Only the global-route
-       margin falls to 6 ps, since the routed repair follows it.
-     - Sign-off hold at FF and ``make flat-timing-final``. Run 070 read
-       +4.7 ps at FF in functional mode and +1.7 ps in shift mode: open.
-   * - H3
-     - serious
-     - The touch-up's flavour swaps repair setup without a hold check. A
-       skid entry left at +6 ps at FF with two BUFx2 would read -4.2 ps once
-       both went to SLVT.
-     - When hold at FF falls below zero after the swaps, the touch-up undoes
-       every swap of a hold-fix cell.
-     - Touch-up log of run 070: two swaps undone, hold +4.8 ps after.
-   * - H4
-     - minor
-     - The ECO repairs hold to 10 ps, so a frozen top left at 6 to 10 ps
-       would be repaired again by the ECO with BUFx2, counted as changes.
-     - Resolved with H2: both repair to 10 ps.
-     - ECO change count.
-   * - H5
-     - minor
-     - HB4xp67's SS delay is 73 to 112 ps, 2.5 ps of setup for each ps of
-       hold, and the ECO, which bars ``*xp*`` cells, cannot resize it when
-       the kit update loads its output. Placed on a path with no setup slack,
-       it spends the margin kept for the update.
-     - HB4xp67 goes only where 20 ps of setup slack remain, and BUFx2 fixes
-       the rest. The specification gives the corrected delays.
-     - Top ECO sign-off, setup at SS: not run yet.
-   * - H6
-     - minor
-     - The row buffers' class was predicted at 150 cells, though
-       ``u_mfrow1`` has 74 timed inputs, and the budget left out the
-       macro's own 50 ps hold requirement.
-     - The budget adds the macro's hold and predicts one cell on each of
-       ``u_mfrow1``'s inputs. Its early clock (C1) stays open.
-     - ``make hold-classes``, row buffer class.
-   * - H7
-     - minor
-     - Between taps, one HB4xp67 (34.6 ps at FF after derate) does not cover
-       h of 35 ps, and the area saved per ps is 42%, not 43%.
-     - Both corrected in the specification.
-     - ``make hold-classes``.
-   * - H8
-     - serious
-     - Found by the first routed trial (run 070), not by the reading. The
-       chains' new ends were flops that the port-register balance had never
-       seen: a gated ``u_pred.words_written`` flop ended chain 1 131 ps
-       before the mean arrival at SS, against 45 ps of port skew.
-     - Each chain's ends are its flops nearest the ports among those clocked
-       within 15 ps of the mean, and the order is set before the port
-       registers are balanced.
-     - Sign-off clocks check, port skew: not run yet on a layout with the
-       fix.
-   * - H9
-     - serious
-     - Found by flat timing of run 070. With the lower margins, flat timing
-       read -5.3 ps of hold at FF from ``u_search3`` into ``u_fmt``, where the
-       views gave +12.5 ps: the view's output arc is 18 ps longer than the
-       flat path.
-     - Registers that take a partition output carry 20 ps more hold
-       uncertainty in the routed repair.
-     - ``make flat-timing-final``, hold at FF: not run yet on a layout
-       with the fix.
-

@@ -127,9 +127,19 @@ Resets
   running. A reset applied with its clock stopped is not seen until the clock
   starts.
 - After a core reset the DMA may go on sending. The block discards beats until
-  a common frame start. A frame already partly sent is lost, and so is the
-  first frame whose start the block sees after the reset, power-up included.
-  The DMA can send a short frame first to keep this cost small.
+  a common frame start, the later of the frame after the first frame start
+  that the block sees and the newest first frame start of partition 0 and of
+  the partitions below the next frame's height. Every frame before the
+  common one is lost, power-up included. When the partitions' streams are
+  within one frame of each other, the lost frames are the ones partly sent
+  and the first one whose start the block sees. The DMA can send a short
+  frame first to keep this cost small.
+- Keep ``FRAME_SIZE`` and ``CTRL.ENABLE`` at the values of the frames that
+  the DMA sends across a core reset. The block waits for a start-of-frame
+  beat of each partition below that height before it picks the common
+  frame.
+- Results start again with the first frame captured after the reset, whose
+  number ``STATUS.FRAME`` gives while ``FRAME_COUNT`` reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +164,8 @@ Pixel input
   with edge replication done by the DMA. It may interleave partitions freely
   and should serve a partition whose ready is high while another is full.
 - The frame number on ``pix_in_frame`` must step by one from frame to frame,
-  modulo 16.
+  modulo 16. No partition's stream may run more than 8 frames ahead of the
+  last captured frame or more than 7 behind it.
 
 Results and registers
 ---------------------

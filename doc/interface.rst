@@ -72,6 +72,8 @@ their reset values.
      - the second ``ctrl_clk`` edge after the assertion edge
      - at most 4 ``ctrl_clk`` edges after the first edge that sees ``ctrl_rst_n`` high
 
+A transfer can complete at the edge at which the ports open again.
+
 A core reset alone clears every partition, the distributor, the predictor and
 scheduler, the formatter and the status counters. The configuration
 registers keep their values, and the register port keeps working. Reads of
@@ -170,26 +172,43 @@ and the frame number in ``pix_in_frame``. No other beat has ``pix_in_sof``
 at 1. Beats for different partitions may be interleaved in any way.
 
 Frame start and configuration. The distributor keeps one skid buffer per
-partition and forwards a partition's beats in order. When a beat with
-``pix_in_sof`` is forwarded and its frame number differs from the last one
-captured, the core captures ``CTRL.ENABLE`` and ``FRAME_SIZE`` for that
-frame. There are two captured copies, selected by the frame number's lowest
-bit, and each partition uses the copy of its own current frame from its
-start-of-frame beat on. A start-of-frame beat for frame f waits in its skid
-buffer while any partition still works on a frame with the same lowest bit
-and another number, so a copy is never replaced while in use. A write to
-``CTRL`` or ``FRAME_SIZE`` therefore applies from the next captured frame.
+partition and forwards a partition's beats in order. Frames are captured in
+order of their numbers. When a partition's start-of-frame beat carries the
+number one after the last captured frame, the core captures ``CTRL.ENABLE``
+and ``FRAME_SIZE`` for that frame. There are two captured copies, selected
+by the frame number's lowest bit, and each partition uses the copy of its
+own current frame from its start-of-frame beat on. A start-of-frame beat
+waits in its skid buffer while its frame is more than one after the last
+captured one, and a beat that would capture a frame waits while any
+partition still works on the frame in the same copy, or has a row in it and
+has not reached its start-of-frame beat, so a copy is never replaced while
+a partition needs it. A write to ``CTRL`` or ``FRAME_SIZE`` therefore
+applies from the next captured frame. Frame numbers are compared within 8
+frames, so no partition's stream may run more than 8 frames ahead of the
+last captured frame or more than 7 behind it.
 
 A frame captured with ``ENABLE`` at 0, or with a zero width or height, is
 dropped: each partition accepts and discards its beats, from its
-start-of-frame beat up to its next one, and returns no result for it.
+start-of-frame beat up to its next one, and returns no result for it. The
+DMA may send a dropped frame at any size. Its copy waits for no partition
+that has not reached it, and a start-of-frame beat of a frame older than
+the last captured one and held in neither copy is discarded with the beats
+that follow it.
 
 Resynchronization after a core reset. After a core reset every partition
-accepts and discards beats. The frame number of the first start-of-frame
-beat seen for any partition is noted. Each partition then starts again at
-its first start-of-frame beat whose frame number differs from the noted one,
-and discards everything before it. The DMA must send whole frames in the
-order above after a reset, starting anywhere.
+accepts and discards beats up to its first start-of-frame beat, which then
+waits in its skid buffer. The frame number of the first of these beats to
+reach the head of a skid buffer is noted. Partition 0 has a row in every
+frame, and when ``CTRL.ENABLE`` is 1 and ``FRAME_SIZE`` is nonzero, every
+partition below its height has a row in the next frame too. Once each of
+these partitions holds a start-of-frame beat, the common frame is the later
+of the frame after the noted one and the newest frame held by these
+partitions. Every partition discards everything before the common frame
+and starts there, or at its first later frame in which it has a row. After
+a core reset the DMA may go on with the frame that it was sending to each
+partition, or leave it and go on at a later frame start. For each partition
+it then sends whole frames in order, and ``FRAME_SIZE`` and ``CTRL.ENABLE``
+describe the frames that it sends until the common frame is captured.
 
 Results
 -------
@@ -263,8 +282,11 @@ Address bits 1:0 are ignored.
 The port serves one access at a time. The address and data channels of a
 write may arrive in either order or together. When a read and a write are
 both waiting at one ``ctrl_clk`` edge, the write is served first, so a read
-of the same address returns the new value. Every ready output comes from a
-register.
+of the same address returns the new value. A write waits from the cycle in
+which its address or its data is first offered, and a read is answered only
+while no write waits. Every ready output comes from a register and is high
+while the port is open and its channel holds no access, so an access is
+taken at the first edge at which it is offered.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -293,7 +315,7 @@ register.
      - ``STATUS``
      - RO
      - 0x00000000
-     - Bit 0 ``BUSY``: some partition works on a frame. Bits 7:4 ``FRAME``: number of the last captured frame.
+     - Bit 0 ``BUSY``: 1 while some partition is between the start-of-frame beat of an enabled frame and the final vector of its last block in that frame. The frame's last result words can still wait at the result port after it falls. Bits 7:4 ``FRAME``: number of the last captured frame.
    * - 0x010
      - ``RESULT_COUNT``
      - RO
@@ -309,7 +331,8 @@ Writes honour ``s_axi_wstrb`` byte by byte. A write to a read-only register
 is ignored and answered OKAY. An access to any other offset is answered
 SLVERR (``2'b10``), and a read there returns 0. ``STATUS``,
 ``RESULT_COUNT`` and ``FRAME_COUNT`` belong to the core and are cleared by
-the core reset.
+the core reset. A read of one of them returns the core's value at a
+``core_clk`` edge between the read's address handshake and its response.
 
 Test ports
 ----------
@@ -380,11 +403,11 @@ because the partition is hardened on its own.
    * - ``pix_ready``
      - out
      - 1
-     - Register output. When high, a beat offered in this cycle is taken at the next edge. Falls only at the edge after a beat is taken, or while the partition is in reset.
+     - Register output. When high, a beat offered in this cycle is taken at the next edge. Falls only at an edge at which a beat transfers, or while the partition is in reset.
    * - ``pmv_valid``
      - in
      - 1
-     - Search centre for the partition's next block is offered.
+     - Search centre for the partition's next block is offered. A centre transfers at an edge where ``pmv_valid`` and ``pmv_ready`` are both high. ``pmv_valid`` can rise before ``pmv_ready`` and then stays high until the transfer.
    * - ``pmv_x``, ``pmv_y``
      - in
      - 6 each
@@ -416,7 +439,7 @@ because the partition is hardened on its own.
    * - ``cfg_width``
      - in
      - 8
-     - W of the partition's current frame. Changes only at the partition's start-of-frame beat.
+     - W of the partition's current frame. Changes only at the edge at which the top offers the partition's start-of-frame beat (``pix_valid`` rises with it).
    * - ``scan_en``
      - in
      - 1
@@ -432,7 +455,7 @@ A beat transfers at an edge where that partition's ``pix_valid`` and
 ``pix_ready`` are both high. The distributor registers each ``pix_ready`` and
 loads a beat for a partition only when that partition was ready in the last
 cycle and was offered nothing in the last two cycles. Since ``pix_ready`` falls
-only after a beat is taken, every offer transfers in the cycle it is made, and
+only when a beat transfers, every offer transfers in the cycle it is made, and
 a partition gets at most one beat every three cycles. ``pix_valid`` is a
 register output and never depends on ``pix_ready``.
 

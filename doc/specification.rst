@@ -219,8 +219,11 @@ Wavefront
   rule, because the row buffer holds a whole row.
 - A start-of-frame beat for frame f waits in its skid buffer while any
   partition still works on a frame with the same lowest bit and another
-  number (see the interface note). This bounds the spread of the partitions
-  to one frame.
+  number, or has a row in that frame and still has its start-of-frame beat
+  to come, so a copy is never replaced while a partition needs it. Frames
+  are captured in order, so a partition that reaches a later frame start
+  waits for the frames between (see the interface note). This bounds the
+  spread of the partitions to one frame in which they have rows.
 
 Units
 -----
@@ -363,161 +366,6 @@ of it. In run 035 the routed top held 5,218 hold buffers: 2,757 between the
 top's own registers, 1,272 from the partitions into top registers, 733 from
 the ports and the rest into logic.
 
-Hold fixing
-~~~~~~~~~~~
-
-Release 1.0's routed top (run 057) carries 5,818 hold-fix cells, all BUFx2,
-with 424 um2 of area, 14% of the top's cell area. ``make hold-classes`` sorts
-them by the worst hold path through each chain, on sign-off parasitics. The
-figures below are at FF, where hold binds. The latencies are late arrivals
-below the common point of the path's two clock pins, and a port side counts
-the whole latency of its register, since the port's clock is ideal at the
-mean.
-
-.. list-table::
-   :header-rows: 1
-
-   * - class
-     - cells
-     - area (um2)
-     - common point
-     - latency each side (ps)
-     - OCV cost (ps)
-   * - scan hop (shift enable free)
-     - 3,052
-     - 222.5
-     - a buffer of one tap's tree
-     - 122
-     - 12.2
-   * - register to register, one tap
-     - 160
-     - 11.7
-     - a buffer of one tap's tree
-     - 129
-     - 12.9
-   * - between taps or clocks
-     - 44
-     - 3.2
-     - root buffer, or none
-     - 356
-     - 35.6
-   * - partition to top register and back
-     - 1,308
-     - 95.4
-     - root buffer
-     - 334
-     - 33.4
-   * - port to register
-     - 1,028
-     - 74.9
-     - none
-     - 416
-     - 20.8
-   * - into the row buffers
-     - 226
-     - 16.5
-     - root buffer
-     - 349
-     - 34.9
-
-A path at FF needs hold delay h = 8 + m + 0.05 (L1 + L2) + (t2 - t1) - d,
-where 8 ps is the uncertainty, m the repair's margin, L1 and L2 the
-launch and capture latencies below the common point, t2 - t1 the skew and d
-the path's own shortest delay. Into a row buffer, the macro's own 50 ps
-hold requirement adds to h. A scan hop has d of about 33 ps (clock to QN
-of an LVT SDFH, less its negative SI hold time). The scan stage ordered each
-chain by location before the tree existed, so most hops joined flops behind
-different clock gates, and paid 12 ps of OCV and up to 15 ps of skew between
-gate groups. Paths from the partitions into the formatter paid 33 ps of OCV
-on top of a d near zero, since the partition's view gives its output
-registers' clock to output only.
-
-Release 1.1 keeps the trunk, the taps, the group balance and the partitions'
-feeds, and changes how the top is fixed:
-
-- Scan order along the tree. Once the tree is built, each chain keeps its
-  flops and is ordered again depth first along the clock tree. At each net
-  the nearest subtree is taken next, and the subtree nearest the chain's
-  scan output is kept for last. The first and the last flop of a chain are
-  on port paths, so each is the chain's flop nearest its port among those
-  clocked within 15 ps of the mean, and the ports' own buffers drive and
-  take them. The order is set before the port registers are balanced. Within a leaf, L is about 5 ps and the skew about 3 ps, so h is
-  about -15 ps and no cell is needed. A hop between two gate groups of one
-  tap keeps L of about 120 ps and h of about -7 +/- 15 ps.
-- Delay cells. The platform bars every ``*xp*`` cell, and with them the
-  kit's delay cells. HB4xp67 gives 36 to 45 ps at FF in 0.102 um2, against
-  15 to 17 ps in 0.073 um2 for BUFx2, so a fix takes about 58% fewer cells
-  and 42% less area per ps. Its SS delay is 73 to 112 ps, 2.5 ps of setup
-  for each ps of hold against 1.9 for BUFx2, and it grows 11.5 ps per fF of
-  load against 3.7. It is freed for hold repair alone, and only where 20 ps
-  of setup slack remain, since the ECO bars it and so cannot resize it
-  under the kit update's wire load. The other paths, the skid entries
-  among them, get BUFx2 in a second pass.
-- Hold is fixed once, at global route, where the clock wires have layers.
-  In run 057 the tree stage fixed 3,284 paths on placement estimates, and
-  global route then found 2,426 more short, while the cells that the tree
-  stage had added for paths that global route read longer stayed.
-- Margins from measured error. At global route m was 15 ps. Of the 1,886
-  endpoints that run 057 repaired there, sign-off read 1% more than 5.7 ps
-  lower and none more than 8.5 ps lower, so m is 6 ps, and the routed
-  repair catches what the trim and the routing move. The routed repair's
-  extraction reads every top-level endpoint exactly as sign-off does
-  (12,313 endpoints in run 057), but the reroute and the touch-up after it
-  took 2.7 to 5.3 ps of hold in runs 041 and 063, and flat timing reads
-  hold inside the partitions 4 to 6 ps worse than their views, so its m
-  stays at 10 ps, as in the ECO.
-- Partition outputs. The partitions' views read an output path up to
-  18 ps longer at FF than flat timing does (``u_search3``'s ``res_data[12]``,
-  249 ps in the view and 231 ps flat), so the registers that take a
-  partition output carry 20 ps more hold uncertainty while the routed
-  repair runs. Sign-off times the views with the SDC's 8 ps.
-
-The predicted cells per class, from h with these margins:
-
-.. list-table::
-   :header-rows: 1
-
-   * - class
-     - h at FF (ps)
-     - fix
-     - predicted cells
-   * - scan hop
-     - about -15 within a leaf, -7 +/- 15 between gate groups
-     - one HB4xp67 on about half of some 300 group changes
-     - 150
-   * - register to register, one tap
-     - 16
-     - one HB4xp67
-     - 85
-   * - between taps or clocks
-     - 25 to 35
-     - one HB4xp67, two where h is above 34 ps
-     - 25
-   * - partition to top register and back
-     - 57
-     - two HB4xp67
-     - 510
-   * - port to register
-     - 16
-     - one HB4xp67, BUFx2 on the skid entries
-     - 560
-   * - into the row buffers
-     - 20 to 30, with the macro's 50 ps hold
-     - one HB4xp67 on each of ``u_mfrow1``'s 74 inputs
-     - 75
-
-That is about 1,450 cells and 150 um2, a quarter of release 1.0's count and
-a third of its area. A branch shared by each partition and the formatter's
-registers was not taken: below the root buffer the feed to a partition's
-pin is 40 to 75 ps at FF, so sharing it saves at most 0.05 x 2 x 75 = 8 ps
-of a partition path's 57. Lowering every latency by a faster feed saves as
-little, 0.05 x 2 x 60 = 6 ps on the port and partition paths. The row
-buffer ``u_mfrow1`` still misses its 40 ps early clock (the retap finds no
-tree net within 100 um early enough), which is why its class needs any cell.
-
-Resets
-~~~~~~
-
 Each reset passes a two-stage synchronizer (``reset_sync``) that takes both
 edges to its clock, so no reset reaches logic or a port asynchronously. The
 core reset is then pipelined, one stage at the top and one in each
@@ -558,11 +406,8 @@ is gated, and at least 80% of the flops sit behind a gate.
 At the top the ``ctrl_clk`` root holds only 97 flops, so it gets one chain of
 its own and the other seven chains share the 3,471 flops of the core root
 within one flop of each other. Balance within 10% is met inside each root
-only. Chains through SDFH flops invert at every stage. The scan stage's
-report (``scan_chains.txt``) gives each chain's flops, and the tree stage
-orders each chain again along the clock tree (section Hold fixing) and
-writes the final order and polarity to ``scan_chains_tree.txt``, which the
-hand-off carries.
+only. Chains through SDFH flops invert at every stage, and the stitching
+report (``scan_chains.txt``) gives each chain's order and polarity.
 
 Floorplan
 ---------
