@@ -164,8 +164,8 @@ Pixel input
   with edge replication done by the DMA. It may interleave partitions freely
   and should serve a partition whose ready is high while another is full.
 - The frame number on ``pix_in_frame`` must step by one from frame to frame,
-  modulo 16. No partition's stream may run more than 8 frames ahead of the
-  last captured frame or more than 7 behind it.
+  modulo 16. The interface note, section "Pixel input", gives how far one
+  partition's stream may run ahead of or behind the others.
 
 Results and registers
 ---------------------

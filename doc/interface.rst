@@ -183,9 +183,13 @@ captured one, and a beat that would capture a frame waits while any
 partition still works on the frame in the same copy, or has a row in it and
 has not reached its start-of-frame beat, so a copy is never replaced while
 a partition needs it. A write to ``CTRL`` or ``FRAME_SIZE`` therefore
-applies from the next captured frame. Frame numbers are compared within 8
-frames, so no partition's stream may run more than 8 frames ahead of the
-last captured frame or more than 7 behind it.
+applies from the next captured frame. Frame numbers are compared modulo
+16, so a partition's next frame start may be at most 15 frames after the
+last captured one. A partition can meet a frame older than the last captured
+one only after a core reset, until it starts a frame, and after a dropped
+frame that it had not reached was replaced. Its frame numbers are then
+compared within 8 frames, so its stream may run at most 8 frames ahead of
+the last captured frame and at most 7 behind it.
 
 A frame captured with ``ENABLE`` at 0, or with a zero width or height, is
 dropped: each partition accepts and discards its beats, from its

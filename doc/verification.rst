@@ -20,9 +20,15 @@ Runs
 ----
 
 The sign-off tool runs the bench twelve times, each with a watchdog, which
-is as many runs as it allows. A thirteenth run, ``held_results``, is listed
-as an extra bench in both levels' sign-off configurations. It counts for
-coverage and mutants, but not at a release.
+is as many runs as it allows. Five more runs are extra benches, which count
+for coverage and mutants but not at a release. ``held_results`` is listed in
+both levels' sign-off configurations, and the four runs on the pixel
+distributor (``resync_lead``, ``resync_lag``, ``dropped_short`` and
+``short_frames``) in both top levels'. These four also fail once no pixel
+beat and no result word has moved for 20,000 cycles while work is still due.
+No run sends a partition a start-of-frame beat more than one frame after the
+last captured one, since the bench writes ``FRAME_SIZE`` only after the
+previous frame is captured, so the wait of such a beat is not exercised.
 
 .. list-table::
    :header-rows: 1
@@ -77,16 +83,56 @@ coverage and mutants, but not at a release.
        its end (the formatter's output and spare registers, and a slice, a
        result register and a slot for each partition).
      - none
+   * - ``resync_lead`` (extra bench)
+     - frames B to F of 6 x 4 blocks at full rate. A 6-cycle core reset while
+       partition 0 is inside its row of C and the others inside their rows
+       of B. Partition 0 alone then gets the rest of C and the start of D,
+       and after that all four are served. Fails unless D is noted, the
+       common frame is E and exactly the words of E and F arrive.
+     - S3
+   * - ``resync_lag`` (extra bench)
+     - the same with frames of 6 x 5 blocks and partitions 1 to 3 inside
+       their rows of C while partition 0 has row 4 of B to come. Partition 1
+       alone gets the start of D after the reset, and partition 0 then meets
+       the start of C. Same checks.
+     - S3
+   * - ``dropped_short`` (extra bench)
+     - a register port reset of 6 cycles between frames, then a 1 x 3 frame
+       captured with ``ENABLE`` at 0 and the reset size, a 1 x 3 frame and two
+       2 x 4 frames. Fails unless exactly the 19 words of the three enabled
+       frames arrive and ``FRAME_COUNT`` counts all four.
+     - S4
+   * - ``short_frames`` (extra bench)
+     - four frames of 1 to 3 block rows between frames of 4 and 5, with
+       partition 3 served first and partition 1 starved inside its last
+       short row, so partition 3 takes the next frame's start while
+       partition 1 is a frame behind. Fails unless that order is seen and
+       every word arrives.
+     - R5, S4
 
-All twelve runs take about 11 s of simulation together, and
-``held_results`` about 1.6 s more. The sign-off tool also measures line and
-branch coverage over the RTL and draws mutants at both levels.
+All twelve runs take about 11 s of simulation together, ``held_results``
+about 1.6 s more and the four distributor runs about 2 s more. The sign-off
+tool also measures line and branch coverage over the RTL and draws mutants
+at both levels.
 
 Readings of the specification
 -----------------------------
 
 - The resynchronization rule applies from power-up too, so the first frame
   after any core reset is discarded and the bench sends a short one first.
+- After a core reset the bench records each partition's first
+  start-of-frame beat by the frame's index in the run, and notes the first
+  of them. Which partitions must hold one follows ``CTRL`` and
+  ``FRAME_SIZE`` as written. Words are then due for every enabled frame from
+  the common frame on.
+- The core notes the first start-of-frame beat to reach a skid buffer's
+  head, a few cycles after it transfers, and the bench the first one to
+  transfer. The two differ only when two partitions' beats transfer within a
+  few cycles of each other. So after a core reset the bench offers no other
+  partition a start-of-frame beat for 8 cycles after the first one.
+- A partition's first start-of-frame beat after a core reset waits in its
+  skid buffer until the common frame is found, so a partition that takes a
+  second one before then fails the run.
 - A core counter read that meets a core reset may return the old value or 0.
 - ``FRAME_COUNT`` is checked by differences, since a frame discarded during
   resynchronization is not captured.

@@ -228,6 +228,32 @@ def runs():
         frame(8, 8, natural(102)),
         frame(8, 8, natural(103)),
     ])
+
+    lists["resync_lead"] = (12, [frame(6, 1, natural(104), register_size=(6, 4))]
+                            + [frame(6, 4, natural(105 + k)) for k in range(5)])
+
+    lists["resync_lag"] = (5, [frame(6, 1, natural(110), register_size=(6, 5))]
+                           + [frame(6, 5, natural(111 + k)) for k in range(5)])
+
+    lists["dropped_short"] = (13, [
+        frame(2, 1, natural(116), register_size=(2, 4)),
+        frame(2, 4, natural(117)),
+        frame(1, 3, natural(118), enable=False, register_size=(RESET_WIDTH, RESET_HEIGHT)),
+        frame(1, 3, natural(119)),
+        frame(2, 4, natural(120)),
+        frame(2, 4, natural(121)),
+    ])
+
+    lists["short_frames"] = (11, [
+        frame(4, 1, natural(122), register_size=(4, 4)),
+        frame(4, 4, natural(123)),
+        frame(4, 3, natural(124)),
+        frame(4, 3, natural(125)),
+        frame(4, 1, natural(126)),
+        frame(4, 2, natural(127)),
+        frame(4, 5, natural(128)),
+        frame(4, 4, natural(129)),
+    ])
     return lists
 
 

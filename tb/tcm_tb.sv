@@ -356,6 +356,22 @@ module tcm_tb;
   // other partitions wait for partition 0's first start-of-frame beat.
   bit  startup_gate = 1'b1;
 
+  // The core notes the first start-of-frame beat to reach a skid buffer's
+  // head, two or three cycles after it transfers, and the bench notes the
+  // first to transfer. So after a core reset no other partition is offered a
+  // start-of-frame beat for SOF_SPACING cycles after the first one transfers,
+  // and both note the same beat.
+  localparam int SOF_SPACING = 8;
+  int     noted_frame = -1;
+  int     noted_partition = -1;
+  longint noted_edge = -1;
+
+  // a partition is not offered beats from its stop position on
+  int  stop_frame [4];
+  int  stop_row [4];
+  int  stop_item [4];
+  int  stop_beat [4];
+
   longint sof_edge [4][$];
   int     sof_frame [4][$];
 
@@ -406,6 +422,24 @@ module tcm_tb;
     stream_item[d] = 0;
     stream_row[d] += 4;
     if (stream_row[d] >= plan_height(fi)) stream_enter_frame(d, fi + 1);
+  endfunction
+
+  function automatic bit stream_reached(int d, int fi, int row, int item, int beat);
+    if (stream_done[d] || stream_frame[d] != fi) return stream_done[d] || stream_frame[d] > fi;
+    if (stream_row[d] != row) return stream_row[d] > row;
+    if (stream_item[d] != item) return stream_item[d] > item;
+    return stream_beat[d] >= beat;
+  endfunction
+
+  function automatic void set_stop(int d, int fi, int row, int item, int beat);
+    stop_frame[d] = fi;
+    stop_row[d] = row;
+    stop_item[d] = item;
+    stop_beat[d] = beat;
+  endfunction
+
+  function automatic bit stream_stopped(int d);
+    return stream_reached(d, stop_frame[d], stop_row[d], stop_item[d], stop_beat[d]);
   endfunction
 
   function automatic bit stream_idle(int d);
@@ -487,9 +521,11 @@ module tcm_tb;
   int     starve_length [4];
 
   function automatic bit stream_offerable(int d);
-    if (stream_done[d]) return 1'b0;
+    if (stream_done[d] || stream_stopped(d)) return 1'b0;
     if (stream_sof[d] && (stream_frame[d] > frame_released || stream_frame[d] > frame_limit[d]
                           || sof_hold || (startup_gate && d != 0))) return 1'b0;
+    if (stream_sof[d] && noted_edge >= 0 && d != noted_partition
+        && core_edge < noted_edge + SOF_SPACING) return 1'b0;
     if (!dma_force && core_edge < starve_until[d]) return 1'b0;
     return 1'b1;
   endfunction
@@ -613,9 +649,10 @@ module tcm_tb;
 
   int     expected_frames [4][$];
   int     expected_position [4];
-  bit     synced [4];
-  bit     noted_valid = 1'b0;
-  logic [3:0] noted_number = '0;
+  int     held_frame [4];
+  int     early_frames [4][$];
+  bit     common_found = 1'b0;
+  int     common_frame = -1;
   longint frames_expected_since_reset = 0;
   longint results_since_reset = 0;
   longint results_checked = 0;
@@ -623,6 +660,11 @@ module tcm_tb;
 
   bit     hold_pending = 1'b0;
   logic [63:0] hold_data = '0;
+
+  // with stall_limit set, a run fails once no beat and no word has moved
+  // for that many cycles while work is still due
+  longint stall_limit = 0;
+  longint last_activity = 0;
 
   bit     measure_figure = 1'b0;
   int     last_frame [4];
@@ -632,17 +674,62 @@ module tcm_tb;
   longint interval_sum [4] = '{0, 0, 0, 0};
   longint interval_count [4] = '{0, 0, 0, 0};
 
-  function automatic void note_sof(int d, int fi);
-    if (!noted_valid) begin
-      noted_valid = 1'b1;
-      noted_number = plan_number(fi);
-    end else if (plan_number(fi) != noted_number) begin
-      synced[d] = 1'b1;
-    end
-    if (synced[d] && plan_expected(fi)) begin
+  function automatic void expect_frame(int d, int fi);
+    if (plan_expected(fi)) begin
       expected_frames[d].push_back(fi);
       frames_expected_since_reset++;
     end
+  endfunction
+
+  // Frames are plan indices here. The window of 8 frame numbers keeps them
+  // unambiguous, so the common frame needs no modulo arithmetic.
+  function automatic void find_common();
+    int newest;
+    if (common_found || noted_frame < 0) return;
+    for (int p = 0; p < 4; p++) if (partition_needed(p) && held_frame[p] < 0) return;
+
+    newest = noted_frame + 1;
+    for (int p = 0; p < 4; p++)
+      if (partition_needed(p) && held_frame[p] > newest) newest = held_frame[p];
+    common_found = 1'b1;
+    common_frame = newest;
+    for (int p = 0; p < 4; p++)
+      foreach (early_frames[p][i]) if (early_frames[p][i] >= common_frame) expect_frame(p, early_frames[p][i]);
+    $display("bench: common frame %0d (number %0d) at %0d, noted %0d, held %0d %0d %0d %0d",
+             common_frame, plan_number(common_frame), core_edge, noted_frame, held_frame[0],
+             held_frame[1], held_frame[2], held_frame[3]);
+  endfunction
+
+  function automatic void note_sof(int d, int fi);
+    if (common_found) begin
+      if (fi >= common_frame) expect_frame(d, fi);
+      return;
+    end
+    early_frames[d].push_back(fi);
+    if (held_frame[d] >= 0) begin
+      fail($sformatf("partition %0d took the start of frame %0d while it should hold that of frame %0d",
+                     d, fi, held_frame[d]));
+      return;
+    end
+    held_frame[d] = fi;
+    if (noted_frame < 0) begin
+      noted_frame = fi;
+      noted_partition = d;
+      noted_edge = core_edge;
+    end
+    find_common();
+  endfunction
+
+  function automatic void clear_resync();
+    for (int p = 0; p < 4; p++) begin
+      held_frame[p] = -1;
+      early_frames[p].delete();
+    end
+    common_found = 1'b0;
+    common_frame = -1;
+    noted_frame = -1;
+    noted_partition = -1;
+    noted_edge = -1;
   endfunction
 
   function automatic void check_result(logic [63:0] word);
@@ -730,6 +817,7 @@ module tcm_tb;
     // pixel beats
     if (run_active && pix_in_valid && pix_in_ready[pix_in_dest]) begin
       d = int'(pix_in_dest);
+      last_activity = core_edge;
       if (first_transfer_after_release < 0 && !core_in_reset)
         first_transfer_after_release = core_edge;
       if (stream_done[d]) begin
@@ -757,7 +845,10 @@ module tcm_tb;
         fail($sformatf("res_out_data changed from %016h to %016h before it was taken",
                        hold_data, res_out_data));
     end
-    if (run_active && res_out_valid && res_out_ready && !core_closed) check_result(res_out_data);
+    if (run_active && res_out_valid && res_out_ready && !core_closed) begin
+      last_activity = core_edge;
+      check_result(res_out_data);
+    end
     // The power-on reset holds no word. The synchronizer's first stage can start low,
     // which closes the port an edge before this bench's assertion edge.
     hold_pending = res_out_valid && !res_out_ready && !core_closed && core_release_edge >= 0;
@@ -769,25 +860,39 @@ module tcm_tb;
       for (int p = 0; p < 4; p++) begin
         expected_frames[p].delete();
         expected_position[p] = 0;
-        synced[p] = 1'b0;
         last_frame[p] = -1;
       end
-      noted_valid = 1'b0;
+      clear_resync();
       results_since_reset = 0;
       frames_expected_since_reset = 0;
       hold_pending = 1'b0;
       core_resets++;
     end
 
+    // A register write can change which partitions the common frame waits for.
+    if (!core_in_reset) find_common();
+
+    if (core_in_reset || (all_streams_idle() && !results_pending())) last_activity = core_edge;
+    if (run_active && stall_limit > 0 && core_edge - last_activity > stall_limit) begin
+      fail($sformatf("no pixel beat taken and no result word for %0d cycles with work due",
+                     stall_limit));
+      show_streams();
+      $finish;
+    end
+
     if (core_edge > watchdog_cycles) begin
       $display("BENCH FAIL watchdog at cycle %0d", core_edge);
-      for (int p = 0; p < 4; p++)
-        $display("bench: partition %0d frame %0d row %0d item %0d beat %0d done %0d, %0d frames expected, position %0d",
-                 p, stream_frame[p], stream_row[p], stream_item[p], stream_beat[p], stream_done[p],
-                 expected_frames[p].size(), expected_position[p]);
+      show_streams();
       $finish;
     end
   end
+
+  function automatic void show_streams();
+    for (int p = 0; p < 4; p++)
+      $display("bench: partition %0d frame %0d row %0d item %0d beat %0d done %0d, %0d frames expected, position %0d",
+               p, stream_frame[p], stream_row[p], stream_item[p], stream_beat[p], stream_done[p],
+               expected_frames[p].size(), expected_position[p]);
+  endfunction
 
   // REGISTER PORT MONITOR
 
@@ -828,6 +933,13 @@ module tcm_tb;
   logic [31:0] shadow_ctrl = 32'h0;
   logic [31:0] shadow_frame_size = FRAME_SIZE_RESET;
   int          response_delay_percent = 30;
+
+  // Partition 0 has a row in every frame, and an enabled nonzero FRAME_SIZE
+  // gives rows to the partitions below its height.
+  function automatic bit partition_needed(int p);
+    if (p == 0) return 1'b1;
+    return shadow_ctrl[0] && shadow_frame_size[7:0] != 0 && int'(shadow_frame_size[23:16]) > p;
+  endfunction
 
   task automatic ctrl_step();
     @(posedge ctrl_clk);
@@ -1067,10 +1179,10 @@ module tcm_tb;
                      first_transfer_after_release, core_release_edge));
   endtask
 
-  task automatic core_reset_in_traffic();
+  task automatic core_reset_in_traffic(input int cycles);
     dma_force = 1'b1;
     force_result_ready = 1'b1;
-    core_reset_pulse(4);
+    core_reset_pulse(cycles);
     check_core_reopen();
     dma_force = 1'b0;
     force_result_ready = 1'b0;
@@ -1120,10 +1232,11 @@ module tcm_tb;
       starve_until[d] = 0;
       starve_armed[d] = 1'b0;
       expected_position[d] = 0;
-      synced[d] = 1'b0;
       last_frame[d] = -1;
+      stop_frame[d] = 1 << 30;
       stream_enter_frame(d, 0);
     end
+    clear_resync();
     for (int s = 0; s < SLOTS; s++) cache_frame[s] = -1;
 
     repeat (16) @(negedge core_clk);
@@ -1195,6 +1308,50 @@ module tcm_tb;
     while (!all_streams_idle() || results_pending()) @(posedge core_clk);
   endtask
 
+  task automatic drain_released();
+    wait (frame_released + 1 >= release_target || frame_released + 1 >= plan_frames);
+    drain();
+  endtask
+
+  task automatic wait_stopped(input string what);
+    longint started;
+    started = core_edge;
+    while (!(stream_stopped(0) && stream_stopped(1) && stream_stopped(2) && stream_stopped(3))) begin
+      if (core_edge > started + 100000) begin
+        fail($sformatf("bench: streams never reached their stops %s", what));
+        show_streams();
+        $finish;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void clear_stops();
+    for (int d = 0; d < 4; d++) stop_frame[d] = 1 << 30;
+  endfunction
+
+  // every word due from plan frame first on
+  function automatic longint words_from(int first);
+    longint total;
+    total = 0;
+    for (int fi = first; fi < plan_frames; fi++)
+      if (plan_expected(fi))
+        for (int d = 0; d < 4; d++) total += expected_count(fi, d);
+    return total;
+  endfunction
+
+  task automatic ctrl_reset_pulse(input int cycles);
+    axi_acquire();
+    ctrl_rst_n = 1'b0;
+    repeat (cycles) ctrl_step();
+    ctrl_rst_n = 1'b1;
+    repeat (6) ctrl_step();
+    axi_release();
+    shadow_ctrl = 32'h0;
+    shadow_frame_size = FRAME_SIZE_RESET;
+    $display("bench: register port reset at ctrl edge %0d for %0d cycles", ctrl_assert_edge, cycles);
+  endtask
+
   // TESTS
 
   task automatic test_workload();
@@ -1251,7 +1408,7 @@ module tcm_tb;
     repeat (random_range(1000, 14000)) @(negedge core_clk);
     kept_ctrl = shadow_ctrl;
     kept_size = shadow_frame_size;
-    core_reset_in_traffic();
+    core_reset_in_traffic(4);
     expect_register(ADDR_CTRL, kept_ctrl, "CTRL after a core reset");
     expect_register(ADDR_FRAME_SIZE, kept_size, "FRAME_SIZE after a core reset");
     finish_run(1'b0);
@@ -1298,7 +1455,7 @@ module tcm_tb;
         || expected_frames[2].size() == 0)
       fail("bench: partitions 0 to 2 finished frame 1 along with partition 3");
     repeat (random_range(0, 200)) @(negedge core_clk);
-    core_reset_in_traffic();
+    core_reset_in_traffic(4);
     for (int d = 0; d < 3; d++) frame_limit[d] = 1 << 30;
     priority_partition = -1;
     finish_run(1'b0);
@@ -1350,6 +1507,158 @@ module tcm_tb;
     if (most_released < 14)
       fail($sformatf("no hold filled every result register (at most %0d words at once)",
                      most_released));
+    finish_run(1'b0);
+  endtask
+
+  // Partition 0 is a frame ahead at the reset, as the wavefront leaves it.
+  // Plan frames 1 to 5 are B to F. After the reset partition 0 alone gets
+  // the rest of its row of C and the start of D, and then all four are
+  // served, so the others get the rest of their rows of B and the start of C.
+  task automatic test_resync_lead();
+    int b;
+
+    b = 1;
+    watchdog_cycles = 200000;
+    stall_limit = 20000;
+    gap_percent = 0;
+    blind_percent = 0;
+    power_up();
+
+    // partition 0 into C, the others inside B
+    set_stop(0, b + 1, 0, 6, 0);
+    for (int d = 1; d < 4; d++) set_stop(d, b, d, 12, 0);
+    release_target = plan_frames;
+    wait_stopped("before the core reset");
+    $display("bench: partition 0 inside frame %0d, partitions 1 to 3 inside frame %0d at %0d",
+             stream_frame[0], stream_frame[1], core_edge);
+
+    // reset, then partition 0 alone up to the start of D
+    set_stop(0, b + 2, 0, 0, 1);
+    core_reset_in_traffic(6);
+    while (!stream_stopped(0)) @(posedge core_clk);
+    clear_stops();
+    if (noted_frame != b + 2 || noted_partition != 0)
+      fail($sformatf("bench: frame %0d of partition %0d noted, expected D from partition 0",
+                     noted_frame, noted_partition));
+
+    drain_released();
+    if (common_frame != b + 3)
+      fail($sformatf("bench: common frame %0d, expected E (%0d)", common_frame, b + 3));
+    if (results_since_reset != words_from(b + 3))
+      fail($sformatf("%0d words after the core reset, frames E and F give %0d",
+                     results_since_reset, words_from(b + 3)));
+    finish_run(1'b0);
+  endtask
+
+  // Partitions 1 to 3 are a frame ahead at the reset. Frames of 5 block rows
+  // leave them no row in the second stripe, so partition 0 still has row 4 of
+  // B to come while the others hold parts of their rows of C. After the reset
+  // partition 1 alone gets the rest of its row of C and the start of D, and
+  // then all four are served.
+  task automatic test_resync_lag();
+    int b;
+
+    b = 1;
+    watchdog_cycles = 200000;
+    stall_limit = 20000;
+    gap_percent = 0;
+    blind_percent = 0;
+    power_up();
+
+    // partition 0 before row 4 of B, the others inside C
+    set_stop(0, b, 4, 0, 0);
+    set_stop(1, b + 1, 1, 5, 0);
+    for (int d = 2; d < 4; d++) set_stop(d, b + 1, d, 2, 0);
+    release_target = plan_frames;
+    wait_stopped("before the core reset");
+    $display("bench: partition 0 before row 4 of frame %0d, partitions 1 to 3 inside frame %0d at %0d",
+             stream_frame[0], stream_frame[1], core_edge);
+
+    // reset, then partition 1 alone up to the start of D
+    set_stop(1, b + 2, 1, 0, 1);
+    core_reset_in_traffic(6);
+    while (!stream_stopped(1)) @(posedge core_clk);
+    clear_stops();
+    if (noted_frame != b + 2 || noted_partition != 1)
+      fail($sformatf("bench: frame %0d of partition %0d noted, expected D from partition 1",
+                     noted_frame, noted_partition));
+
+    drain_released();
+    if (common_frame != b + 3)
+      fail($sformatf("bench: common frame %0d, expected E (%0d)", common_frame, b + 3));
+    if (results_since_reset != words_from(b + 3))
+      fail($sformatf("%0d words after the core reset, frames E and F give %0d",
+                     results_since_reset, words_from(b + 3)));
+    finish_run(1'b0);
+  endtask
+
+  // Plan frame 2 is sent 1 x 3 after a register port reset and is captured
+  // with ENABLE at 0 and the reset size, which gives partition 3 a row that
+  // it never receives. Frame 4 has the same copy.
+  task automatic test_dropped_short();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint checked_before;
+
+    watchdog_cycles = 200000;
+    stall_limit = 20000;
+    gap_percent = 10;
+    power_up();
+
+    release_target = 2;
+    drain_released();
+    repeat (200) @(posedge core_clk);
+    expect_register(ADDR_STATUS, {24'h0, plan_number(1), 4'h0}, "STATUS before the register port reset");
+    ctrl_reset_pulse(6);
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after a register port reset");
+    expect_register(ADDR_FRAME_SIZE, FRAME_SIZE_RESET, "FRAME_SIZE after a register port reset");
+    read_register(ADDR_FRAME_COUNT, count_before);
+    checked_before = results_checked;
+
+    release_target = plan_frames;
+    drain_released();
+    if (results_checked - checked_before != words_from(2))
+      fail($sformatf("%0d words after the dropped frame, expected %0d",
+                     results_checked - checked_before, words_from(2)));
+    read_register(ADDR_FRAME_COUNT, count_after);
+    if (count_after - count_before != 32'(plan_frames - 2))
+      fail($sformatf("FRAME_COUNT went from %0d to %0d over %0d frames", count_before, count_after,
+                     plan_frames - 2));
+    finish_run(1'b0);
+  endtask
+
+  // Partition 3 has no row in plan frames 2 to 5 and is served first, so it
+  // takes the start of frame 6 as soon as that frame is released, while
+  // partition 1 is starved inside its row of frame 5.
+  task automatic test_short_frames();
+    int ahead;
+    int behind;
+
+    watchdog_cycles = 300000;
+    stall_limit = 20000;
+    gap_percent = 5;
+    priority_partition = 3;
+    power_up();
+    starve_frame[1] = 5;
+    starve_row[1] = 1;
+    starve_item[1] = 6;
+    starve_length[1] = 8000;
+    starve_armed[1] = 1'b1;
+    release_target = plan_frames;
+
+    drain_released();
+    ahead = -1;
+    behind = -1;
+    foreach (sof_frame[3][i]) if (sof_frame[3][i] == 6) ahead = i;
+    foreach (sof_frame[1][i]) if (sof_frame[1][i] == 6) behind = i;
+    if (ahead < 0 || behind < 0 || sof_edge[3][ahead] > sof_edge[1][behind])
+      fail("bench: partition 3 did not take the start of frame 6 before partition 1");
+    else
+      $display("bench: start of frame 6 taken by partition 3 at %0d and by partition 1 at %0d",
+               sof_edge[3][ahead], sof_edge[1][behind]);
+    if (results_since_reset != words_from(1))
+      fail($sformatf("%0d words, frames 1 to %0d give %0d", results_since_reset, plan_frames - 1,
+                     words_from(1)));
     finish_run(1'b0);
   endtask
 
@@ -1728,6 +2037,10 @@ module tcm_tb;
       "resync":      test_resync();
       "uneven":      test_uneven();
       "held_results": test_held_results();
+      "resync_lead": test_resync_lead();
+      "resync_lag":  test_resync_lag();
+      "dropped_short": test_dropped_short();
+      "short_frames": test_short_frames();
       "registers":   test_registers();
       "reset_sweep": test_reset_sweep();
       default: begin

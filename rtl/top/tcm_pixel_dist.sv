@@ -53,6 +53,7 @@ module tcm_pixel_dist (
 
     logic                  running;      // common frame found after the core reset
     logic [3:0]            reported;     // first frame start after the reset waits at the head
+    logic [3:0]            may_lag;      // partition can still meet frames older than the last capture
     logic [3:0][3:0]       reported_frame;
     logic [3:0]            needed;       // partition must report before the common frame is found
     logic                  decide;
@@ -138,6 +139,9 @@ module tcm_pixel_dist (
     // FRAME START CHECK
     // One frame start is checked per cycle, lowest partition first. Frames are captured in
     // order, so a partition that reaches a later frame start waits for the frames between.
+    // Only a partition that may lag, after a core reset until it starts a frame or after a
+    // dropped frame that it had not reached was replaced, can meet an older frame, and only
+    // for such a partition are frame numbers compared within 8 frames of the last capture.
     assign new_live = config_live;
 
     for (genvar d = 0; d < 4; d++) begin : g_check
@@ -151,7 +155,7 @@ module tcm_pixel_dist (
         assign frame_step     = head_frame[d] - last_frame;
         assign slot_busy      = copy_valid[copy_bit] && (copy_needed[copy_bit] != 4'd0);
         assign check_next[d]  = !tag_match && (frame_step == 4'd1);
-        assign check_old[d]   = !tag_match && ((frame_step == 4'd0) || (frame_step > 4'd8));
+        assign check_old[d]   = !tag_match && may_lag[d] && ((frame_step == 4'd0) || (frame_step > 4'd8));
         assign check_wait[d]  = head_valid[d] && head_sof[d] && !decided[d] && !pick_index_valid;
         assign check_ready[d] = running ? (tag_match || check_old[d] || (check_next[d] && !slot_busy))
                                         : !reported[d];
@@ -270,6 +274,7 @@ module tcm_pixel_dist (
         if (!reset_n) begin
             running     <= 1'b0;
             reported    <= 4'd0;
+            may_lag     <= 4'd0;
             discarding  <= 4'hf;
             decided     <= 4'd0;
             copy_in_use <= '0;
@@ -277,6 +282,7 @@ module tcm_pixel_dist (
         end else begin
             if (decide) begin
                 running <= 1'b1;
+                may_lag <= 4'hf;
             end
 
             if (check_fire) begin
@@ -287,6 +293,7 @@ module tcm_pixel_dist (
                 end else begin
                     discarding[pick_index] <= !pick_live;
                     decided[pick_index]    <= pick_live;
+                    may_lag[pick_index]    <= 1'b0;
                 end
             end
 
@@ -300,6 +307,9 @@ module tcm_pixel_dist (
                             copy_seen[d][b] <= 1'b1;
                         end else if (pick_capture) begin
                             copy_seen[d][b] <= 1'b0;
+                            if (copy_valid[b] && !copy_live[b] && !copy_seen[d][b]) begin
+                                may_lag[d] <= 1'b1;
+                            end
                         end
                     end
                     if (check_fire && pick_take && pick_live && (pick_index == 2'(d))
@@ -405,7 +415,7 @@ module tcm_pixel_dist (
         assign eligible[d]      = forward_ready[d] && ready_seen[d] && (offer_wait[d] == 2'd0);
         assign skid_pop[d]      = grant[d]
                                   || (head_valid[d] && discarding[d] && !head_sof[d])
-                                  || (check_one_hot[d] && (pick_old || (pick_take && !pick_live)));
+                                  || (check_one_hot[d] && !pick_report && (pick_old || (pick_take && !pick_live)));
     end
 
     assign pix_valid = broadcast_for;
