@@ -140,8 +140,9 @@ Readings of the specification
 Known weaknesses
 ----------------
 
-These mutants survive. Each was shown by analysis and by a bench that hashed
-every top-level output in every cycle to change nothing at the ports.
+These mutants survive. Each but the last was shown by analysis and by a bench
+that hashed every top-level output in every cycle to change nothing at the
+ports.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +162,11 @@ every top-level output in every cycle to change nothing at the ports.
        entry 3 holds a live vector only when no push can come.
    * - ``tcm_search_seq``: reset value of ``pass_dy``
      - Starting a block sets ``pass_dy`` before any use.
+   * - ``tcm_search_seq``: ``pass_dy`` cleared in the waiting cycles instead
+       of when a block starts
+     - The last pass of every block leaves ``pass_dy`` at 0, so the clear
+       never changes it. Shown by reading the pass sequence only, not by
+       the hashing bench.
 
 One more partition mutant is caught only by the extra run. With
 ``drain_done`` stuck at 1 where it selects the update of ``mv_y``, the
