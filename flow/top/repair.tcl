@@ -79,6 +79,49 @@ foreach net [$block getNets] {
 }
 global_connect
 
+# SYNCHRONIZER CLOCK
+# The tree stage clocks the core synchronizer's second stage 40 ps ahead of the mean at
+# SS on placement estimates, for its paths to pix_in_ready and res_out_valid. Routed,
+# it can come after the mean (run 075: 49 ps after it, pix_in_ready[1] -78.9 ps at SS
+# after the repair). Its clock pin moves to the tree net within 60 um whose extracted
+# arrival comes nearest to 40 ps ahead of the mean. The move is made before the timer's
+# parasitics are set up for the repairs, which refuse a netlist changed behind them.
+source flow/top/clock_groups.tcl
+set ::clock_tree_built 1
+read_sdc constraints/tcm_top.func.sdc
+read_spef -corner slow build/tcm_top/5_2_route.spef
+read_spef -corner fast build/tcm_top/5_2_route.spef
+set sync_inst [$block findInst {u_core_rst_sync.reset_n$_DFF_P_}]
+if {$sync_inst eq "NULL"} { error "repair: no synchronizer second stage" }
+set sync_clock [$sync_inst findITerm CLK]
+lassign [$sync_clock getAvgXY] found sync_x sync_y
+set sync_target [expr {[mean_arrival [register_clock_pins core_clk] max] - 40.0}]
+set sync_before [get_property [timer_pin $sync_inst CLK] arrival_max_rise]
+set best {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net eq [$sync_clock getNet]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || ![regexp {^(clkbuf_|core_clk_tap_)} [[$driver getInst] getName]]} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found x y
+  if {(abs($x - $sync_x) + abs($y - $sync_y)) / double($micron) > 60.0} continue
+  set late [get_property [timer_pin [$driver getInst] Y] arrival_max_rise]
+  if {$best eq "" || abs($late - $sync_target) < [lindex $best 0]} {
+    set best [list [expr {abs($late - $sync_target)}] $net $late]
+  }
+}
+if {$best eq ""} { error "repair: no tree net within 60 um of the synchronizer" }
+if {abs([lindex $best 2] - $sync_target) < abs($sync_before - $sync_target)} {
+  lappend clock_nets [[$sync_clock getNet] getName] [[lindex $best 1] getName]
+  $sync_clock disconnect
+  $sync_clock connect [lindex $best 1]
+  puts [format "repair: synchronizer from %.1f ps at SS to a net at %.1f ps, target %.1f ps" \
+    $sync_before [lindex $best 2] $sync_target]
+}
+
 # EXTRACTED TIMING
 # The routed wires' own parasitics stay on every net that keeps its pins. The resizer
 # estimates the nets that it changes from placement, and it is told that the design is
