@@ -84,8 +84,11 @@ global_connect
 # SS on placement estimates, for its paths to pix_in_ready and res_out_valid. Routed,
 # it can come after the mean (run 075: 49 ps after it, pix_in_ready[1] -78.9 ps at SS
 # after the repair). Its clock pin moves to the tree net within 60 um whose extracted
-# arrival comes nearest to 40 ps ahead of the mean. The move is made before the timer's
-# parasitics are set up for the repairs, which refuse a netlist changed behind them.
+# arrival comes nearest to 60 ps ahead of the mean, the group delay buffers' nets
+# included: in run 075 the leaf and tap nets there came no earlier than 16 ps ahead, and
+# its path to pix_in_ready[1] then still missed by 54.9 ps. The move is made before the
+# timer's parasitics are set up for the repairs, which refuse a netlist changed behind
+# them.
 source flow/top/clock_groups.tcl
 set ::clock_tree_built 1
 read_sdc constraints/tcm_top.func.sdc
@@ -95,7 +98,7 @@ set sync_inst [$block findInst {u_core_rst_sync.reset_n$_DFF_P_}]
 if {$sync_inst eq "NULL"} { error "repair: no synchronizer second stage" }
 set sync_clock [$sync_inst findITerm CLK]
 lassign [$sync_clock getAvgXY] found sync_x sync_y
-set sync_target [expr {[mean_arrival [register_clock_pins core_clk] max] - 40.0}]
+set sync_target [expr {[mean_arrival [register_clock_pins core_clk] max] - 60.0}]
 set sync_before [get_property [timer_pin $sync_inst CLK] arrival_max_rise]
 set best {}
 foreach net [$block getNets] {
@@ -104,7 +107,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
   }
-  if {$driver eq "" || ![regexp {^(clkbuf_|core_clk_tap_)} [[$driver getInst] getName]]} continue
+  if {$driver eq "" || ![regexp {^(clkbuf_|core_clk_tap_|core_clk_group)} [[$driver getInst] getName]]} continue
   if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found x y
   if {(abs($x - $sync_x) + abs($y - $sync_y)) / double($micron) > 60.0} continue
