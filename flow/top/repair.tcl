@@ -119,8 +119,11 @@ foreach net [$block getNets] {
 if {$best eq ""} { error "repair: no tree net within 60 um of the synchronizer" }
 if {abs([lindex $best 2] - $sync_target) < abs($sync_before - $sync_target)} {
   lappend clock_nets [[$sync_clock getNet] getName] [[lindex $best 1] getName]
+  set touch [[lindex $best 1] isDoNotTouch]
+  [lindex $best 1] setDoNotTouch 0
   $sync_clock disconnect
   $sync_clock connect [lindex $best 1]
+  [lindex $best 1] setDoNotTouch $touch
   puts [format "repair: synchronizer from %.1f ps at SS to a net at %.1f ps, target %.1f ps" \
     $sync_before [lindex $best 2] $sync_target]
 }
