@@ -244,6 +244,63 @@ if {$new_cells} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 }
 
+# CLOCK RISERS
+# A trunk net whose far sink stays over the slew limit after the swaps (run 079: the west
+# trunk's riser to clone_1_core_clk_tap_west_3, 346.6 ps at SS under the kit update) gets
+# a repeater of the driver's size halfway along the driver's path to that sink, first up
+# the column and then along the row. The repeater drives that sink alone, and its nets
+# are routed again.
+set risers 0
+if {$level eq "top" && $new_cells} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach pin [slew_violators] {
+    set sink_pin [get_pins $pin]
+    set net [sta::sta_to_db_net [get_nets -of_objects $sink_pin]]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sink [sta::sta_to_db_inst [get_cells -of_objects $sink_pin]]
+    if {![string match BUF* [[$sink getMaster] getName]]} continue
+    set sink_iterm [$sink findITerm [lindex [split $pin /] end]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    lassign [$sink_iterm getAvgXY] found sink_x sink_y
+    set rise [expr {abs($sink_y - $driver_y)}]
+    set half [expr {($rise + abs($sink_x - $driver_x)) / 2}]
+    if {$half <= $rise} {
+      set x $driver_x
+      set y [expr {$driver_y + ($sink_y > $driver_y ? $half : -$half)}]
+    } else {
+      set x [expr {$driver_x + ($sink_x > $driver_x ? $half - $rise : $rise - $half)}]
+      set y $sink_y
+    }
+    set buffer_name eco_clock_riser_[incr risers]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $buffer_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${buffer_name}_net]
+    $new_net setSigType CLOCK
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $sink_iterm disconnect
+    $sink_iterm connect $new_net
+    $net setDoNotTouch $touch
+    lappend far_nets $net $new_net
+    puts [format "eco: clock riser from %s to %s, %s at %.1f %.1f um" [$driver getName] [$sink getName] \
+      $buffer_name [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  }
+  if {$risers} {
+    foreach net $far_nets { est::estimate_parasitic_net [get_nets [string map {\\ {}} [$net getName]]] }
+    report_check_types -max_slew -violators
+  }
+}
+
 # FAR CLOCK SINKS
 # Where the faster driver is not enough (the far u_fmt registers, 60 um from their leaf),
 # the registers more than 40 um from their leaf buffer get a leaf of their own beside
@@ -255,6 +312,10 @@ if {$level eq "top" && $new_cells} {
   set split 0
   foreach {name entry} $drivers {
     lassign $entry leaf worst
+    if {[$leaf findITerm Y] eq "NULL" || [$leaf findITerm A] eq "NULL"} {
+      puts [format "eco: clock slew, %s (%s) %.1f ps at TT, not a buffer" $name [[$leaf getMaster] getName] $worst]
+      continue
+    }
     set net [[$leaf findITerm Y] getNet]
     set worst 0
     foreach iterm [$net getITerms] {
