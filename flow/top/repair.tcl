@@ -332,6 +332,13 @@ foreach inst [$block getInsts] {
     dict set rerouted [$net getName] $net
   }
 }
+# A clock pin that moved to another net leaves its old net's wire on the pin, which
+# sign-off read as a short between the two nets (run 077: the synchronizer's old leaf net
+# and core_clk_group6112). The clock nets that lost or gained a pin are routed again too.
+foreach name [lsort -unique $clock_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set rerouted $name $net }
+}
 set removed 0
 dict for {name entry} $start {
   if {[$block findInst $name] eq "NULL"} { incr removed }
