@@ -549,6 +549,12 @@ foreach inst [$block getInsts] {
     dict set rerouted [$net getName] $net
   }
 }
+# A clock pin that moved to another net leaves its old net's wire on the pin, so the
+# clock nets that lost or gained a pin are routed again too, as in the frozen top's
+# routed repair.
+foreach net $far_nets {
+  dict set rerouted [$net getName] $net
+}
 set removed 0
 dict for {name entry} $start {
   if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex $entry 0]]} { incr removed }
