@@ -155,3 +155,15 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 073,2026-12-26,2fd21d3,tcm_top,routed repair on run 072's route (synchronizer clock moved),7.86,0.00,10.00,,,,,018_top_hold_recovery.rst
 073,2026-12-26,2fd21d3,tcm_top,reroute of 2563 nets (DRT-1231 restart; stopped at 814 violations after 3909 s),,,,,814,,,018_top_hold_recovery.rst
 073,2026-12-26,2fd21d3,tcm_top,final (unclean layout; 1759 hold-fix cells; 170.34 um2; flow's timing),-6.48,-6.77,3.05,,814,,16599,018_top_hold_recovery.rst
+074,2026-12-26,d407e66,tcm_search,sign-off (rebuilt from an empty build folder; equal to run 039),10.38,0.00,2.00,,0,6112,42321,019_distributor_mend.rst
+074,2026-12-26,d407e66,tcm_search_eco,sign-off (156 cells changed; equal to run 053),0.29,0.00,9.68,,0,6116,42349,019_distributor_mend.rst
+075,2026-12-26,296e486,tcm_top,placement (mended distributor),-38.27,-147.56,,,,,,019_distributor_mend.rst
+075,2026-12-26,296e486,tcm_top,clock tree,-65.52,-544.03,4.89,,,,,019_distributor_mend.rst
+075,2026-12-26,296e486,tcm_top,global route,-84.98,-332.76,11.77,0,,,,019_distributor_mend.rst
+075,2026-12-26,296e486,tcm_top,detailed route (0 violations in 2303 s),-62.26,-797.77,-6.48,,0,,,019_distributor_mend.rst
+075,2026-12-26,296e486,tcm_top,routed repair (stopped; pix_in_ready[1] with the synchronizer 49 ps after the mean),-78.93,-314.85,10.04,,,,,019_distributor_mend.rst
+076,2026-12-26,7743ea9,tcm_top,routed repair (synchronizer moved to the nearest leaf or tap net: 663.7 ps against a target of 607.8; stopped),-54.92,-195.72,10.04,,,,,019_distributor_mend.rst
+077,2026-12-26,fe42e0b,tcm_top,routed repair (synchronizer on a net 64 ps ahead of the mean),0.22,0.00,10.04,,,,,019_distributor_mend.rst
+077,2026-12-26,fe42e0b,tcm_top,second detailed route (0 violations in 2194 s),,,,,0,,,019_distributor_mend.rst
+077,2026-12-26,fe42e0b,tcm_top,touch-up (3 flavour swaps),6.73,0.00,9.25,,0,,,019_distributor_mend.rst
+078,2026-12-26,fe42e0b,tcm_top,routed repair trial on run 075's route (synchronizer on a net 38 ps ahead of the mean),-26.31,-82.39,10.04,,,,,019_distributor_mend.rst

@@ -15,65 +15,95 @@ Left, the routed partition of run 039 (82 x 225 um): window banks in two
 columns, the current-row SRAM at the south-west corner, the writer (purple)
 at the south end, the SAD lanes (orange), the aligner (red) and the
 compensated unit (green) in the central column. Right, the routed top of
-run 070, release 1.1's work (402 x 268 um, not signed off; release 1.0's
-top of run 041 looks the same at this scale): the four partitions (blue), the distributor
+run 077 (402 x 268 um, not signed off): the four partitions (blue), the distributor
 (orange) in the west strip, the predictor (green) and formatter in the north
 strip, and the two 256x64 buffers in the east strip. Both are drawn by
 `scripts/layout_picture.py` (`make pictures`).
 
 ## Status
 
-**Release 1.0 (commit cfda62c, tag `release-1.0`) is the signed-off
-release.** Run 057, `make signoff` in a clean clone of it, gave SIGNOFF
-PASS at all four levels with every own check passing on both hierarchies,
-and `signoff run --release` passed at each level (section Release 1.0).
+**Release 1.0 (commit cfda62c, tag `release-1.0`) is the last release
+signed off by one `make signoff` in a clean clone (run 057).** Its pixel
+distributor can hang after a core reset that meets the partitions a frame
+apart, and after a dropped frame sent with fewer block rows than its
+captured height.
 
-**Release 1.1 is in progress on main and is not signed off.** It recovers
-the top's hold-fix cells (specification, section Hold fixing; record 018).
-The RTL, the bench, the partition and the partition ECO are release 1.0's,
-and main's top flow differs in how hold is fixed:
+Main mends the pixel distributor's frame rules and is laid out again with
+release 1.0's flow (runs 074 to 080, record 019). After a core reset every
+partition now holds its first start-of-frame beat, and all start at a
+common frame once partition 0 and the partitions below an enabled next
+frame's height hold one. Frames are captured strictly in order, and a
+dropped frame's copy no longer waits for a partition that may never see
+it (interface note, sections "Frame start and configuration" and
+"Resynchronization after a core reset"). The partition, its ECO and the
+kit update are unchanged. The top's routed repair now
+moves the core synchronizer's clock to the tree net nearest 60 ps ahead of
+the mean arrival, since the new layout clocked it 49 ps after the mean on
+its routed wires and left `pix_in_ready[1]` 78.9 ps short.
 
-- the scan chains are ordered again along the built clock tree, with each
-  chain's ends near the mean clock arrival,
-- hold is repaired once, at global route, to a 6 ps margin taken from the
-  measured error of that stage's estimate, with the kit's HB4xp67 delay
-  cell where 20 ps of setup slack remain and BUFx2 elsewhere,
-- the routed repair gives registers that take a partition output 20 ps
-  more hold uncertainty, since the partitions' views read those paths up
-  to 18 ps longer than flat timing, and re-hangs the core synchronizer's
-  clock on extracted wires,
-- the touch-up takes drivers of nets over the slew limit to SLVT and
-  undoes flavour swaps that leave hold under 3 ps.
+Main's figures, and no `make signoff` of main yet:
 
-In staged runs the new flow took the top's hold-fix cells from 5,818
-(424.13 um2) to 1,241 (117.59 um2) in run 070, whose sign-off failed on
-the port skew of a new chain end and on one slew, and whose flat timing
-read -5.3 ps of hold at FF from the partitions into the formatter. Run 073,
-with the fixes for those, did not finish: its reroute stopped at 814
-violations (section Release 1.1).
+| item | result | run |
+|---|---|---|
+| bench, twelve runs and five extra runs | all pass, cycles per block 1,217 | sign-off of run 077 |
+| distributor runs on the previous RTL | `resync_lead`, `resync_lag` and `dropped_short` fail, `short_frames` passes | record 019 |
+| seeds 20 to 59 of twelve tests | 480 of 480 pass | record 019 |
+| line and branch coverage, top | 99.9% and 98.9% | sign-off of run 077 |
+| mutants, top | 29 of 30 and 17 of 20 (limits 26 and 14) | record 019 |
+| partition and partition ECO | **SIGNOFF PASS**, 29 and 30 checks with the record compared, equal to runs 039 and 053 | run 074 |
+| four-state reset simulation | pass, and its bad cases fail | `make reset-sim` |
+| CI (`.ci/run` in a clean clone, empty home) | pass in 24 min on 296e486 | record 019 |
+| top | **not signed off**: see the list below | runs 075 to 079 |
+| top ECO | not run to its end | run 079 |
 
-No `make signoff` of main's flow has run, and the top ECO has not been
-run to the end on a new top, so main's flow is not signed off and release
-1.0 stays the one to build (`git checkout release-1.0`).
+The top's sign-off (run 077, record 019) failed on:
 
-The check counts in this file (29, 30, 30 and 31 for release 1.0) include
-the lock check, which compares the project's locked files with the lock
-beside the clone. Without the lock beside it the check is not applicable,
-as in the staged runs of record 018, which takes one from each count: 28,
-29, 29 and 30, with the other checks and figures unchanged.
+- a short at the synchronizer's clock pin, left by moving that pin to
+  another tree net. The routed repair now routes every moved clock net
+  again (run 080),
+- port skew: the synchronizer 59.1 ps ahead of the mean at TT and 67.0 ps
+  at FF, and four partition reset-stage registers up to 61.6 ps late at
+  SS, against 45.45 ps. Clocked 38 ps ahead instead, its path to
+  `pix_in_ready` misses setup by 26 ps (run 078),
+- clock slew of 80.3 ps at TT against 60 on 32 registers of the
+  distributor's captured copies, which lie 75 to 112 um along the north
+  strip behind one gate clone.
 
-Open: release 1.1's clean `make signoff`, its top ECO and release runs;
-the top's scan-chain balance (pending, three attempts); the early clock of
-row buffer `u_mfrow1` (review finding C1); the review's narrow-frame
-finding S9 (list below).
+Setup (+6.7 ps at SS), hold (+9.3 ps at FF), electrical, IR, DRC,
+placement, grid, power, equivalence, crossings, bench, coverage and
+gate-level simulation passed. The top ECO (run 079) meets a clock riser
+at 346.6 ps of slew under the kit update and the same copy gates at 76.0
+and 85.7 ps. It now puts a repeater on such a riser, but it was not run to
+its end.
+
+The hold-recovery flow of record 018 (runs 065 to 073) did not reach a
+clean routed top and is not on main. Its scripts, with `make hold-classes`,
+run at commit d407e66.
+
+Open: the top and the top ECO on the mended RTL (above; the next layout
+needs a shorter path from the core synchronizer to `pix_in_ready`, a
+placement of the captured copies under one leaf, and the partition reset
+stages' skew, and then one `make signoff` and the release runs); the top's
+scan-chain balance (pending, three attempts); the early clock of row
+buffer `u_mfrow1` (review finding C1); frames narrower than 11 blocks take
+over 1,300 cycles a block counted over whole rows (review S9). The
+`held_results` run and the four distributor runs are extra benches, since
+the design already has the sign-off tool's twelve runs, and a release
+check does not count extra benches.
+
+The check counts in this file include the lock check, which compares the
+project's locked files with the lock beside the clone. Without the lock
+beside it the check is not applicable, which takes one from each count.
 
 **RTL freeze: commit cfa79ea.** From here on an RTL change needs a reason
-from a report, a review finding or a failing test. The outlines, fixed at
-freeze, are 82.08 x 224.64 um (18,438 um2) for the partition and
-401.76 x 267.84 um (107,607 um2) for the top.
+from a report, a review finding or a failing test. The distributor's
+change in 0ba795a and 4ad2bfe answers the failing bench runs of record
+019. The outlines, fixed at freeze, are 82.08 x 224.64 um (18,438 um2) for
+the partition and 401.76 x 267.84 um (107,607 um2) for the top.
 
-The table gives release 1.0's figures (commit cfda62c). Release 1.1's
-staged figures are in section Release 1.1.
+## Release 1.0
+
+The table gives release 1.0's figures (commit cfda62c).
 
 | target | limit | measured | where |
 |---|---|---|---|
@@ -103,73 +133,6 @@ staged figures are in section Release 1.1.
 | ECO sign-off | SIGNOFF PASS | **partition ECO SIGNOFF PASS**, 29 checks; 30 with its record compared (setup +0.29 ps, hold +9.7 ps, slew 0.319 ns); **top ECO SIGNOFF PASS**, 30 checks; 31 with its record compared (setup +0.45 ps, hold +5.1 ps, clock slew 55.0 ps, frozen items within `except`) | runs 053 and 054; again in run 057 |
 | own checks on the ECO hierarchy | all pass | flat timing (func SS +0.5 ps, FF hold +7.0 ps, loop 6 cycles), 40 chains shifted, SLVT, gated share 94.15% and 93.78%, IR sum VDD 1.66% and VSS 1.88% (estimate) | runs 053 and 054; again in run 057 |
 
-Closed: both frozen levels and both ECO levels (SIGNOFF PASS, all four
-again from one `make signoff` in a clean clone, run 057), the function at
-both levels, flat timing on both hierarchies, the IR drop of both levels
-added, the kit update and its check, the ECO's change count, the hand-off
-views, and the own checks of scan shift, reset simulation, clock-gated
-share, SLVT share and floorplan on both hierarchies. Open:
-
-- The top's scan chains balance within each clock root only (97 flops on
-  the ctrl root). Three lockup-latch stitches balance them (449 to 450
-  flops) and pass the shift simulation. The first cost placement 220 ps,
-  and the second's reroute did not converge (runs 055 and 056). The third
-  (runs 058 to 064, branch `scan-balance`, record 017) routes every signal
-  net again after the routed repair and keeps the trimmed clock wires. Its
-  frozen top gives SIGNOFF PASS (run 063, setup +6.7 ps, hold +3.1 ps),
-  but its top ECO fails the slew limit on the west trunk's riser under the
-  kit update (0.340 ns against 0.32 ns) and the ECO configuration's frozen
-  `except` list, so it is not adopted. It stands in `signoff/pending`.
-- Release 1.0's top carries 5,818 hold-fix cells, more than the aim of
-  well under half of run 035's 5,218 (review findings C1 and C2). Release
-  1.1's staged runs bring them under half (section Release 1.1), but are
-  not signed off yet.
-- Frames narrower than 11 blocks take over 1,300 cycles a block counted
-  over whole rows (review S9).
-- The `held_results` run, which catches the partition's control mutant on
-  `mv_y`, is an extra bench, since the design already has the sign-off
-  tool's twelve runs. A release check does not count extra benches.
-
-## Release 1.1 (in progress)
-
-Staged runs from release 1.0's placed top and its partition, four threads
-a stage and eight for detailed routing (record 018, `runs/runs.csv`). The
-hold-fix cells are counted by `make hold-classes` at FF, on sign-off's
-parasitics for run 065 and on the flow's final extraction, which reads
-every top-level endpoint as sign-off does, for the others.
-
-| figure | release 1.0 (runs 057, 065) | run 070 | run 073 |
-|---|---|---|---|
-| commit | cfda62c | a4f044b | 2fd21d3 |
-| state | signed off | sign-off FAIL (clocks, electrical); flat FF hold -5.3 ps | reroute stopped at 814 violations; not signed off |
-| hold-fix cells, count | 5,818 | 1,241 | 1,759 |
-| hold-fix cells, area | 424.13 um2 | 117.59 um2 | 170.34 um2 |
-| scan hops | 3,052 | 99 | 671 |
-| register to register, one tap | 160 | 52 | 45 |
-| between taps or clocks | 44 | 31 | 10 |
-| partition to top register and back | 1,308 | 455 | 462 |
-| port to register | 1,028 | 459 | 468 |
-| into the row buffers | 226 | 145 | 103 |
-| top `cell_area_um2` | 3,081.4 | 2,772.6 | not signed off |
-| top `power_mw` (partitions 4 x 55.85) | 242.09 | 241.99 | not signed off |
-| setup at SS | +3.3 ps | +3.9 ps | -6.5 ps (flow's timing) |
-| hold at FF, func and shift | +7.0 and +4.7 ps | +4.7 and +1.7 ps | +3.1 ps func (flow's timing) |
-| clock latency and skew (sign-off) | 640 and 201 ps | 631 and 179 ps | not signed off |
-| top ECO change count | 138 (sign-off's count) | run 071 stopped after its repair | not run |
-
-The class counts are at FF. Run 070's figures come from sign-off of that
-layout and its own checks. The changes after run 070 (chain ends, partition
-outputs, the synchronizer's clock, the touch-up's slew pass) answer its
-failures, and run 073 is the first layout with all of them. Its routed
-repair added some 700 cells for the partitions' outputs, and their 20 ps of
-extra hold uncertainty also padded 570 scan hops into those registers, so
-its count rose to 1,759. The reroute of its 2,563 repaired nets then
-stalled, so its layout is not clean and its flat timing read partial
-parasitics. The next runs move that uncertainty to global route, keep it
-off the scan inputs, and take the reroute of branch `scan-balance`
-(record 018).
-
-## Release 1.0
 
 Run 057 is `make signoff` on commit cfda62c in a clean clone,
 with an empty build folder and an empty home (5 h 2 min; it shared the
@@ -218,7 +181,7 @@ the 10% limit. The hand-off
 views of all four levels (GDS, LEF, Liberty per corner, netlist, SPEF per
 corner, SDC per mode, clock latencies) were built in run 057. The commits
 after it up to 102f75d add run records, documents and the wording of the
-pending row only. From 9a7ee5f on, main carries release 1.1's work.
+pending row only.
 
 ## Running
 
@@ -236,7 +199,6 @@ Python 3.11 with NumPy.
     make search-eco top-eco  # the ECO of each level on the frozen databases and the updated kit
     make handoff       # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level in build/handoff
     make pictures      # layout pictures in doc/images
-    make hold-classes  # the top's hold-fix cells by path class at SS and FF, against half of release 1.0's
 
 Each stage writes its database under `build/`, and make restarts from the
 stage whose inputs changed. `build/` may be a link to a cache folder. Every
