@@ -135,9 +135,9 @@ Resets
   and the first one whose start the block sees. The DMA can send a short
   frame first to keep this cost small.
 - Keep ``FRAME_SIZE`` and ``CTRL.ENABLE`` at the values of the frames that
-  the DMA sends across a core reset. The block waits for a start-of-frame
-  beat of each partition below that height before it picks the common
-  frame.
+  the DMA sends across a core reset. With ``ENABLE`` at 1, the block waits
+  for a start-of-frame beat of each partition below that height before it
+  picks the common frame.
 - Results start again with the first frame captured after the reset, whose
   number ``STATUS.FRAME`` gives while ``FRAME_COUNT`` reads 1.
 
