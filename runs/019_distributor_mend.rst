@@ -142,9 +142,9 @@ Its sign-off (``--record``) gave SIGNOFF FAIL:
   by the predictor) lies 75 to 112 um along the north strip behind one
   ICGx2 clone of the copy's gate.
 
-Setup, hold, electrical, IR, DRC deck, placement, grid, power, equivalence,
+Setup, hold, electrical, IR, placement, grid, power, equivalence,
 crossings, bench, coverage, gate-level simulation, sdc, constrained and
-exceptions passed. The record it wrote was not committed.
+exceptions passed. The run was stopped before DRC, mutants and the record.
 
 So 60 ps ahead breaks the port-skew limit and 38 ps ahead leaves the path
 26 ps short. The data path itself takes 462 ps from the synchronizer in the
@@ -161,4 +161,53 @@ halfway along a trunk riser that stays over the limit (for run 077 at 12.0,
 181.3 um), but it was stopped once run 077's sign-off showed the short.
 
 Run 080 repeats run 077's routed repair with the moved clock nets routed
-again (312 nets).
+again (312 nets): second detailed route to 0 violations, touch-up +6.36 ps
+at SS and hold +9.26 ps at FF. Its sign-off passed lvs and routing, so the
+short is gone, and failed clocks as before::
+
+    fail port_skew/func/SS/core_clk: 0.057863 ns (at most 0.04545), u_dist.pix_valid[1]$_SDFF_PN0_/CLK at 0.6647, mean 0.6069; 4 of 2187 port registers over
+    fail port_skew/func/TT/core_clk: 0.058553 ns (at most 0.04545), u_core_rst_sync.reset_n$_DFF_P_/CLK at 0.4122, mean 0.4708; 1 of 2187 port registers over
+    fail port_skew/func/FF/core_clk: 0.06643 ns (at most 0.04545), u_core_rst_sync.reset_n$_DFF_P_/CLK at 0.325, mean 0.3914; 1 of 2187 port registers over
+    fail slew/func/TT: 80.269 ps (at most 60), u_dist.g_copy[0].height[7]$_DFF_P_/CLK; 32 of 3623 pins over
+
+Setup (+6.36 ps at SS), hold (+3.9 ps at FF in shift mode, +9.3 ps in
+functional mode), electrical, DRC, IR, placement, grid, power, equivalence,
+crossings, bench, coverage, mutants, gate-level simulation, sdc,
+constrained, exceptions, levels and goals passed. The cell area is
+3,096.1 um2 and ``power_mw`` 242.33 against 3,081.4 um2 and 242.09 for
+release 1.0, so the record check read the new figures as moved. Its
+verdict was SIGNOFF FAIL only because the pending list still held the lvs
+and routing rows, which are now removed, and clocks and record stand open.
+
+Run 081 is the top ECO on run 080, with six threads for its route and the
+partition ECO's views of run 074. It put the repeater on the west riser
+(at 12.0, 181.3 um) and ended at -3.75 ps of setup at SS, from
+``res_out_ready`` into the enable of ``u_fmt.u_spare_gate``, and +10.2 ps of
+hold at FF. Its sign-off (without ``--record``) passed lvs, routing, electrical
+(the riser now within the limit), equivalence, bench, coverage,
+gate-level simulation, and failed:
+
+- frozen: the ``except`` list still names release 1.0's changes, and the
+  riser repeater changes the clock tree (``clone_1_core_clk_tap_west_3``
+  and ``core_clk_trunk_west_2``),
+- slack: -7.0 ps at SS from ``res_out_ready`` into
+  ``u_fmt.u_spare_gate/ENA``,
+- clocks: the frozen top's port skew and copy-register slew, now 85.7 ps
+  at TT.
+
+DRC, IR, mutants and the record had not ended when this record was
+written.
+
+What the next layout needs, from these runs:
+
+- A shorter path from the core synchronizer to the ``pix_in_ready`` pins,
+  so that the synchronizer can stay within 45 ps of the mean. It is fixed
+  50 um west of the middle of the south strip, between ``pix_in_ready`` and
+  ``res_out_valid``, and the path takes 462 ps.
+- The captured copies' registers under one leaf: the half that the
+  predictor reads lies in the north strip behind a gate clone whose net
+  reads 80.3 ps at TT.
+- The port registers that came out late at SS (``u_dist.pix_valid[1]``,
+  ``g_search_reset[2].u_stage.reset_n``) balanced on the routed wires.
+- Then the top ECO with its riser repeater, the own checks on both
+  hierarchies, one ``make signoff`` and the release runs.

@@ -166,4 +166,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 077,2026-12-26,fe42e0b,tcm_top,routed repair (synchronizer on a net 64 ps ahead of the mean),0.22,0.00,10.04,,,,,019_distributor_mend.rst
 077,2026-12-26,fe42e0b,tcm_top,second detailed route (0 violations in 2194 s),,,,,0,,,019_distributor_mend.rst
 077,2026-12-26,fe42e0b,tcm_top,touch-up (3 flavour swaps),6.73,0.00,9.25,,0,,,019_distributor_mend.rst
+077,2026-12-26,fe42e0b,tcm_top,sign-off (lvs and routing: one short at the moved clock pin; clocks: port skew and copy-register clock slew; slack passed; stopped before drc and mutants),,,,,,,,019_distributor_mend.rst
 078,2026-12-26,fe42e0b,tcm_top,routed repair trial on run 075's route (synchronizer on a net 38 ps ahead of the mean),-26.31,-82.39,10.04,,,,,019_distributor_mend.rst
+079,2026-12-26,fe42e0b,tcm_top_eco,run 077 on the updated kit before the ECO repair (riser 346.6 ps at SS; copy gate clones 76.0 and 85.7 ps at TT; stopped),-24.02,-188.77,8.32,,,,,019_distributor_mend.rst
+080,2026-12-27,074a943,tcm_top,routed repair again with moved clock nets routed again (312 nets),0.22,0.00,10.04,,,,,019_distributor_mend.rst
+080,2026-12-27,074a943,tcm_top,second detailed route (0 violations),,,,,0,,,019_distributor_mend.rst
+080,2026-12-27,074a943,tcm_top,touch-up,6.36,0.00,9.26,,0,,,019_distributor_mend.rst
+080,2026-12-27,074a943,tcm_top,sign-off (lvs and routing clean; clocks fail: port skew and copy-register clock slew; record differs),6.36,0.00,3.89,,0,3096,20477,019_distributor_mend.rst
+081,2026-12-27,a9a8ba1,tcm_top_eco,ECO on run 080 (riser repeater; 6 route threads; touch-up),-3.75,-3.75,10.20,,,,,019_distributor_mend.rst

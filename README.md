@@ -15,7 +15,7 @@ Left, the routed partition of run 039 (82 x 225 um): window banks in two
 columns, the current-row SRAM at the south-west corner, the writer (purple)
 at the south end, the SAD lanes (orange), the aligner (red) and the
 compensated unit (green) in the central column. Right, the routed top of
-run 077 (402 x 268 um, not signed off): the four partitions (blue), the distributor
+run 080 (402 x 268 um, not signed off): the four partitions (blue), the distributor
 (orange) in the west strip, the predictor (green) and formatter in the north
 strip, and the two 256x64 buffers in the east strip. Both are drawn by
 `scripts/layout_picture.py` (`make pictures`).
@@ -53,28 +53,34 @@ Main's figures, and no `make signoff` of main yet:
 | partition and partition ECO | **SIGNOFF PASS**, 29 and 30 checks with the record compared, equal to runs 039 and 053 | run 074 |
 | four-state reset simulation | pass, and its bad cases fail | `make reset-sim` |
 | CI (`.ci/run` in a clean clone, empty home) | pass in 24 min on 296e486 | record 019 |
-| top | **not signed off**: see the list below | runs 075 to 079 |
-| top ECO | not run to its end | run 079 |
+| top | **not signed off**: see the list below | runs 075 to 080 |
+| top ECO | **not signed off**: frozen, setup and clocks fail | run 081 |
 
-The top's sign-off (run 077, record 019) failed on:
+The top's sign-off (runs 077 and 080, record 019) failed on:
 
 - a short at the synchronizer's clock pin, left by moving that pin to
   another tree net. The routed repair now routes every moved clock net
-  again (run 080),
-- port skew: the synchronizer 59.1 ps ahead of the mean at TT and 67.0 ps
-  at FF, and four partition reset-stage registers up to 61.6 ps late at
-  SS, against 45.45 ps. Clocked 38 ps ahead instead, its path to
+  again, and run 080 passed lvs and routing,
+- port skew against 45.45 ps: the synchronizer 58.6 ps ahead of the mean
+  at TT and 66.4 ps at FF, and four port registers late at SS (57.9 ps on
+  `u_dist.pix_valid[1]` in run 080, 61.6 ps on a partition reset stage in
+  run 077). Clocked 38 ps ahead instead, the synchronizer's path to
   `pix_in_ready` misses setup by 26 ps (run 078),
 - clock slew of 80.3 ps at TT against 60 on 32 registers of the
   distributor's captured copies, which lie 75 to 112 um along the north
   strip behind one gate clone.
 
-Setup (+6.7 ps at SS), hold (+9.3 ps at FF), electrical, IR, DRC,
-placement, grid, power, equivalence, crossings, bench, coverage and
-gate-level simulation passed. The top ECO (run 079) meets a clock riser
-at 346.6 ps of slew under the kit update and the same copy gates at 76.0
-and 85.7 ps. It now puts a repeater on such a riser, but it was not run to
-its end.
+In run 080 setup (+6.36 ps at SS), hold (+3.9 ps at FF), electrical,
+DRC, lvs, routing, IR, placement, grid, power, equivalence, crossings,
+bench, coverage, mutants and gate-level simulation passed, with a cell
+area of 3,096.1 um2 and `power_mw` 242.33. Under the kit update the top
+ECO met a clock riser at 346.6 ps of slew (limit 320) and the same copy
+gates at 76.0 and 85.7 ps at TT. It now puts a repeater halfway along
+such a riser, and on run 080 (run 081) it ended at -3.75 ps of setup at
+SS. Its sign-off passed lvs, routing and electrical (the riser within the
+limit) and failed the frozen check (the `except` list names release 1.0's
+changes), setup (-7.0 ps at SS into `u_fmt.u_spare_gate`) and the same
+clock checks as the frozen top.
 
 The hold-recovery flow of record 018 (runs 065 to 073) did not reach a
 clean routed top and is not on main. Its scripts, with `make hold-classes`,
