@@ -29,7 +29,7 @@ apart, and after a dropped frame sent with fewer block rows than its
 captured height.
 
 Main mends the pixel distributor's frame rules and is laid out again with
-release 1.0's flow (runs 074 to 080, record 019). After a core reset every
+release 1.0's flow (runs 074 to 081, record 019). After a core reset every
 partition now holds its first start-of-frame beat, and all start at a
 common frame once partition 0 and the partitions below an enabled next
 frame's height hold one. Frames are captured strictly in order, and a
@@ -45,10 +45,10 @@ Main's figures, and no `make signoff` of main yet:
 
 | item | result | run |
 |---|---|---|
-| bench, twelve runs and five extra runs | all pass, cycles per block 1,217 | sign-off of run 077 |
+| bench, twelve runs and five extra runs | all pass, cycles per block 1,217 | sign-off of run 080 |
 | distributor runs on the previous RTL | `resync_lead`, `resync_lag` and `dropped_short` fail, `short_frames` passes | record 019 |
 | seeds 20 to 59 of twelve tests | 480 of 480 pass | record 019 |
-| line and branch coverage, top | 99.9% and 98.9% | sign-off of run 077 |
+| line and branch coverage, top | 99.9% and 98.9% | sign-off of run 080 |
 | mutants, top | 29 of 30 and 17 of 20 (limits 26 and 14) | record 019 |
 | partition and partition ECO | **SIGNOFF PASS**, 29 and 30 checks with the record compared, equal to runs 039 and 053 | run 074 |
 | four-state reset simulation | pass, and its bad cases fail | `make reset-sim` |
@@ -88,8 +88,8 @@ run at commit d407e66.
 
 Open: the top and the top ECO on the mended RTL (above; the next layout
 needs a shorter path from the core synchronizer to `pix_in_ready`, a
-placement of the captured copies under one leaf, and the partition reset
-stages' skew, and then one `make signoff` and the release runs); the top's
+placement of the captured copies under one leaf, and the late port
+registers balanced, and then one `make signoff` and the release runs); the top's
 scan-chain balance (pending, three attempts); the early clock of row
 buffer `u_mfrow1` (review finding C1); frames narrower than 11 blocks take
 over 1,300 cycles a block counted over whole rows (review S9). The
