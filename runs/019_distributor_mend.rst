@@ -195,8 +195,9 @@ gate-level simulation, and failed:
 - clocks: the frozen top's port skew and copy-register slew, now 85.7 ps
   at TT.
 
-DRC, IR, mutants and the record had not ended when this record was
-written.
+DRC, IR, mutants, levels and goals passed, and the record check read the
+new figures as moved: SIGNOFF FAIL with 27 checks passed and frozen, slack,
+clocks and record failed.
 
 What the next layout needs, from these runs:
 

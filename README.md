@@ -77,8 +77,9 @@ area of 3,096.1 um2 and `power_mw` 242.33. Under the kit update the top
 ECO met a clock riser at 346.6 ps of slew (limit 320) and the same copy
 gates at 76.0 and 85.7 ps at TT. It now puts a repeater halfway along
 such a riser, and on run 080 (run 081) it ended at -3.75 ps of setup at
-SS. Its sign-off passed lvs, routing and electrical (the riser within the
-limit) and failed the frozen check (the `except` list names release 1.0's
+SS. Its sign-off passed 27 checks, among them lvs, routing, DRC, IR and
+electrical (the riser within the limit), and failed the record check, since
+the figures moved, the frozen check (the `except` list names release 1.0's
 changes), setup (-7.0 ps at SS into `u_fmt.u_spare_gate`) and the same
 clock checks as the frozen top.
 
