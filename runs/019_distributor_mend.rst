@@ -64,8 +64,9 @@ exercised.
 CI
 --
 
-``.ci/run`` in a clean clone of 296e486 with an empty home passed in 24 min
-18 s. Its early check of the top now reads the placed database
+``.ci/run`` in a clean clone with an empty home passed on 296e486 (24 min
+18 s), 1cfa4fe (22 min 32 s) and 7c7856b (27 min 18 s, beside a sign-off
+run). Its early check of the top now reads the placed database
 (``make top-early``): SIGNOFF PARTIAL with lock, placement (taps of all
 13,319 cells), exceptions, constrained and sdc passed. Without the
 partition's Liberty in CI, paths through the partitions are not judged

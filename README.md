@@ -52,7 +52,7 @@ Main's figures, and no `make signoff` of main yet:
 | mutants, top | 29 of 30 and 17 of 20 (limits 26 and 14) | record 019 |
 | partition and partition ECO | **SIGNOFF PASS**, 29 and 30 checks with the record compared, equal to runs 039 and 053 | run 074 |
 | four-state reset simulation | pass, and its bad cases fail | `make reset-sim` |
-| CI (`.ci/run` in a clean clone, empty home) | pass on 296e486, 1cfa4fe and 7c7856b (22 to 26 min) | record 019 |
+| CI (`.ci/run` in a clean clone, empty home) | pass on 296e486, 1cfa4fe and 7c7856b (22 to 28 min) | record 019 |
 | top | **not signed off**: see the list below | runs 075 to 080 |
 | top ECO | **not signed off**: frozen, setup and clocks fail | run 081 |
 
