@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 # and write_buffer 111 to 118 um from the leaf of the row write gate, 98.7 ps of slew at
 # TT against 60). Such registers get a leaf buffer of their own beside them, driven from
 # the same net as their old leaf, so that they keep the same depth in the tree.
-set clock_nets {}
+set edited_nets {}
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -74,35 +74,78 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $new_net
   }
-  lappend clock_nets [$net getName] [$upper getName] [$new_net getName]
+  lappend edited_nets [$net getName] [$upper getName] [$new_net getName]
   puts "repair: [llength $far] registers of [$net getName] moved to $name"
 }
 global_connect
 
 # SYNCHRONIZER CLOCK
-# The tree stage clocks the core synchronizer's second stage 40 ps ahead of the mean at
-# SS on placement estimates, for its paths to pix_in_ready and res_out_valid. Routed,
-# it can come after the mean (run 075: 49 ps after it, pix_in_ready[1] -78.9 ps at SS
-# after the repair). Its clock pin moves to the tree net within 60 um whose extracted
-# arrival comes nearest to 60 ps ahead of the mean, the group delay buffers' nets
-# included: in run 075 the leaf and tap nets there came no earlier than 16 ps ahead, and
-# its path to pix_in_ready[1] then still missed by 54.9 ps. The move is made before the
-# timer's parasitics are set up for the repairs, which refuse a netlist changed behind
-# them.
+# The core synchronizer's second stage is a port register: sign-off holds it within 5%
+# of the period of the port registers' mean at every corner. Its paths to pix_in_ready
+# and res_out_valid want it early. The tree nets near it in the south strip are the
+# group delay chains and the tap subtrees below them, whose delay is nearly all cells,
+# so they come later against the mean at SS than at FF: run 080 hung it on a chain net
+# 40 ps ahead at SS, and sign-off read it 58.6 ps ahead at TT and 66.4 ps at FF. Its
+# clock pin moves to the tree net within 60 um that comes earliest at SS while it stays
+# within 40 ps of the mean at SS and 36 ps of the early mean at FF (0.9 of 40 ps, for
+# the derates), which leaves about 9 ps for the difference between this timer and
+# sign-off's extraction. The moves are made before the timer's parasitics are set up for
+# the repairs, which refuse a netlist changed behind them.
 source flow/top/clock_groups.tcl
 set ::clock_tree_built 1
 read_sdc constraints/tcm_top.func.sdc
 read_spef -corner slow build/tcm_top/5_2_route.spef
 read_spef -corner fast build/tcm_top/5_2_route.spef
+set core_registers [register_clock_pins core_clk]
+set late_mean [mean_arrival $core_registers max]
+set early_mean [mean_arrival $core_registers min]
+puts [format "repair: core_clk registers' mean %.1f ps at SS, %.1f ps early at FF" $late_mean $early_mean]
+
+# A tree buffer left with no load is removed, and so is the one above it if that is left
+# with none (run 082's first route stopped at DRT-0222 on a leaf buffer whose only
+# register had moved up).
+proc drop_unloaded {net} {
+  global edited_nets
+  if {[llength [$net getBTerms]]} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+  set upper [[$driver findITerm A] getNet]
+  puts "repair: [$driver getName] drives nothing after the moves, removed"
+  foreach iterm [$driver getITerms] { $iterm disconnect }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  lappend edited_nets [$upper getName]
+  set touch [$upper isDoNotTouch]
+  $upper setDoNotTouch 0
+  drop_unloaded $upper
+  $upper setDoNotTouch $touch
+}
+
+proc move_clock_pin {pin net} {
+  global edited_nets
+  set old [$pin getNet]
+  lappend edited_nets [$old getName] [$net getName]
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $pin disconnect
+  $pin connect $net
+  $net setDoNotTouch $touch
+  drop_unloaded $old
+}
+
 set sync_inst [$block findInst {u_core_rst_sync.reset_n$_DFF_P_}]
 if {$sync_inst eq "NULL"} { error "repair: no synchronizer second stage" }
 set sync_clock [$sync_inst findITerm CLK]
 lassign [$sync_clock getAvgXY] found sync_x sync_y
-set sync_target [expr {[mean_arrival [register_clock_pins core_clk] max] - 60.0}]
-set sync_before [get_property [timer_pin $sync_inst CLK] arrival_max_rise]
+set sync_pin [timer_pin $sync_inst CLK]
+set sync_before [list [get_property $sync_pin arrival_max_rise] [get_property $sync_pin arrival_min_rise]]
 set best {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || $net eq [$sync_clock getNet]} continue
+  if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -111,22 +154,174 @@ foreach net [$block getNets] {
   if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found x y
   if {(abs($x - $sync_x) + abs($y - $sync_y)) / double($micron) > 60.0} continue
-  set late [get_property [timer_pin [$driver getInst] Y] arrival_max_rise]
-  if {$best eq "" || abs($late - $sync_target) < [lindex $best 0]} {
-    set best [list [expr {abs($late - $sync_target)}] $net $late]
+  set output [timer_pin [$driver getInst] Y]
+  set late [get_property $output arrival_max_rise]
+  set early [get_property $output arrival_min_rise]
+  puts [format "repair: synchronizer candidate %s at %.1f ps at SS and %.1f ps early at FF" [$net getName] $late $early]
+  if {$late - $late_mean < -40.0 || $early - $early_mean < -36.0} continue
+  if {$best eq "" || $late < [lindex $best 1]} {
+    set best [list $net $late $early]
   }
 }
-if {$best eq ""} { error "repair: no tree net within 60 um of the synchronizer" }
-if {abs([lindex $best 2] - $sync_target) < abs($sync_before - $sync_target)} {
-  lappend clock_nets [[$sync_clock getNet] getName] [[lindex $best 1] getName]
-  set touch [[lindex $best 1] isDoNotTouch]
-  [lindex $best 1] setDoNotTouch 0
-  $sync_clock disconnect
-  $sync_clock connect [lindex $best 1]
-  [lindex $best 1] setDoNotTouch $touch
-  puts [format "repair: synchronizer from %.1f ps at SS to a net at %.1f ps, target %.1f ps" \
-    $sync_before [lindex $best 2] $sync_target]
+if {$best eq ""} { error "repair: no tree net within 60 um of the synchronizer within the port skew" }
+lassign $best net late early
+if {$net ne [$sync_clock getNet]} {
+  move_clock_pin $sync_clock $net
 }
+puts [format "repair: synchronizer from %.1f ps at SS and %.1f ps early at FF to %s at %.1f and %.1f ps" \
+  {*}$sync_before [$net getName] $late $early]
+
+# PORT REGISTER CLOCKS
+# The pix_valid registers stand in the south strip below the partitions' pins, on
+# leaves of the tap subtrees there (run 080: 57.9 ps after the port registers' mean at SS
+# against 45.45, and 6 ps before it at FF). One that comes more than 35 ps after the
+# mean at SS moves up to the net that drives its leaf buffer, one buffer earlier.
+set moved_registers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_dist\.pix_valid\\?\[[0-3]\\?\]} [$inst getName]]} continue
+  set pin [timer_pin $inst CLK]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late - $late_mean <= 35.0} continue
+  set clock [$inst findITerm CLK]
+  set leaf [clock_driver $clock]
+  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    error "repair: [$inst getName] has no leaf buffer"
+  }
+  set upper [[$leaf findITerm A] getNet]
+  move_clock_pin $clock $upper
+  incr moved_registers
+  puts [format "repair: %s from %.1f ps at SS and %.1f ps early at FF to %s" [$inst getName] $late $early \
+    [$upper getName]]
+}
+puts "repair: $moved_registers pix_valid registers moved up one level"
+
+# CLOCK GATE SIZES
+# A clock gate that drives registers with no tree below it (run 080: the captured
+# copies' gate clones, ICGx2 for 16 registers 37 um apart, 80.3 ps of slew at TT against
+# 60) is upsized until the slew at its registers is at most 80 ps at SS, about 55 ps
+# at TT.
+set resized_gates [dict create]
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+proc gate_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {![regexp {^(SDF|DFF)} [[$load getMaster] getName]]} continue
+    set worst [expr {max($worst, [get_property [timer_pin $load [[$iterm getMTerm] getName]] slew_max])}]
+  }
+  return $worst
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} continue
+  set before [gate_slew $inst]
+  if {$before <= 80.0} continue
+  set size [lsearch -exact $gate_sizes $master]
+  while {$size >= 0 && $size < [llength $gate_sizes] - 1 && [gate_slew $inst] > 80.0} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [incr size]]]
+  }
+  dict set resized_gates [$inst getName] 1
+  lappend edited_nets [[[$inst findITerm GCLK] getNet] getName] [[[$inst findITerm CLK] getNet] getName]
+  puts [format "repair: %s from %s to %s, slew at its registers %.1f to %.1f ps at SS" [$inst getName] $master \
+    [[$inst getMaster] getName] $before [gate_slew $inst]]
+}
+
+# PIXEL READY REPEATERS
+# The synchronizer's path to pix_in_ready runs about 260 um from the south strip to the
+# close gate beside the pins on the west edge. The placement's repair left it as a
+# chain of a few buffers with one 205 um wire (run 080: 273 ps of slew and 230 ps from
+# the first buffer to the close gate at SS). The single-load buffers between the
+# synchronizer's first shared net and the close gate are replaced by a repeater every
+# 55 um or less along the south and west strips.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc single_load {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+  return [expr {$loads == 1 && [llength [$net getBTerms]] == 0}]
+}
+proc close_loads {net depth} {
+  set found {}
+  if {$depth == 0} { return $found }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend found {*}[close_loads [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+set west_edge [[$block getDieArea] xMin]
+set close_pin ""
+foreach iterm [close_loads [[$sync_inst findITerm QN] getNet] 12] {
+  lassign [$iterm getAvgXY] found x y
+  if {$x - $west_edge < 25 * $micron} { set close_pin $iterm }
+}
+if {$close_pin eq ""} { error "repair: no close gate of pix_in_ready reached from the synchronizer" }
+set end_net [$close_pin getNet]
+set chain {}
+set net $end_net
+while {1} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![single_load $net]} break
+  lappend chain $driver
+  set net [[$driver findITerm A] getNet]
+}
+if {![llength $chain]} { error "repair: no buffers between the synchronizer and [[$close_pin getInst] getName]" }
+set stem $net
+set stem_driver [net_driver $stem]
+lassign [[$stem_driver findITerm Y] getAvgXY] found start_x start_y
+lassign [$close_pin getAvgXY] found end_x end_y
+puts "repair: [llength $chain] buffers from [$stem getName] to [[$close_pin getInst] getName] replaced: [join [lmap i $chain {$i getName}]]"
+foreach inst $chain {
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$inst getITerms] { $iterm disconnect }
+  if {$output ne $end_net} { odb::dbNet_destroy $output }
+  odb::dbInst_destroy $inst
+}
+set length [expr {abs($start_x - $end_x) + abs($start_y - $end_y)}]
+set count [expr {max(1, int(ceil($length / (75.0 * $micron))))}]
+set input $stem
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+for {set k 0} {$k < $count} {incr k} {
+  # Along the south strip first, then up the west strip.
+  set along [expr {$k * $length / double($count)}]
+  set leg [expr {abs($start_x - $end_x)}]
+  if {$along <= $leg} {
+    set x [expr {round($start_x + ($end_x > $start_x ? 1 : -1) * $along)}]
+    set y $start_y
+  } else {
+    set x $end_x
+    set y [expr {round($start_y + ($end_y > $start_y ? 1 : -1) * ($along - $leg))}]
+  }
+  set name pix_ready_repeater_$k
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  $repeater setLocation [expr {max($x, [[$block getCoreArea] xMin] + 1 * $micron)}] $y
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $input
+  [$repeater findITerm VDD] connect [$block findNet VDD]
+  [$repeater findITerm VSS] connect [$block findNet VSS]
+  if {$k == $count - 1} {
+    set output $end_net
+  } else {
+    set output [odb::dbNet_create $block ${name}_net]
+  }
+  [$repeater findITerm Y] connect $output
+  lappend edited_nets [$input getName]
+  set input $output
+}
+lappend edited_nets [$end_net getName]
+puts [format "repair: %d repeaters over %.1f um from %.1f %.1f to %.1f %.1f um" $count [expr {$length / double($micron)}] \
+  [expr {$start_x / double($micron)}] [expr {$start_y / double($micron)}] [expr {$end_x / double($micron)}] [expr {$end_y / double($micron)}]]
 
 # EXTRACTED TIMING
 # The routed wires' own parasitics stay on every net that keeps its pins. The resizer
@@ -137,10 +332,13 @@ proc timer_net {name} {
 }
 
 proc read_extracted {} {
-  global clock_nets
+  global edited_nets
   read_spef -corner slow build/tcm_top/5_2_route.spef
   read_spef -corner fast build/tcm_top/5_2_route.spef
-  foreach name [lsort -unique $clock_nets] { est::estimate_parasitic_net [timer_net $name] }
+  # Nets of removed buffers are gone.
+  foreach name [lsort -unique $edited_nets] {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} { est::estimate_parasitic_net [timer_net $name] }
+  }
 }
 
 est::set_parasitics_src placement
@@ -174,7 +372,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set undone 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start $name]} continue
+    if {![dict exists $start $name] || [dict exists $resized_gates $name]} continue
     set old [lindex [dict get $start $name] 0]
     if {[base_cell $old] eq [base_cell [[$inst getMaster] getName]]} continue
     $inst swapMaster [[ord::get_db] findMaster $old]
@@ -232,7 +430,7 @@ proc launch_slack {registers} {
 # The resizer's insert_buffer refuses a clock gate's clock pin (RSZ-3017), so the
 # buffer is put in by hand, beside the pin.
 proc delay_clock_pin {inst name} {
-  global block clock_nets
+  global block edited_nets
   set pin [$inst findITerm CLK]
   set upper [$pin getNet]
   lassign [$pin getAvgXY] found x y
@@ -251,25 +449,30 @@ proc delay_clock_pin {inst name} {
   $pin connect $net
   [$buffer findITerm VDD] connect [$block findNet VDD]
   [$buffer findITerm VSS] connect [$block findNet VSS]
-  lappend clock_nets [$upper getName] [$net getName]
+  lappend edited_nets [$upper getName] [$net getName]
   est::estimate_parasitic_net [timer_net [$upper getName]]
   est::estimate_parasitic_net [timer_net [$net getName]]
 }
 
 set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set enable [timer_pin $inst ENA]
-  if {[get_property $enable slack_max] >= 10} continue
-  set registers [gated_registers $inst]
-  for {set count 0} {$count < 3} {incr count} {
-    if {[get_property $enable slack_max] >= 10 || [launch_slack $registers] < 40} break
-    delay_clock_pin $inst clock_delay_[incr gate_buffers]
+proc buffer_gate_clocks {margin} {
+  global block gate_buffers
+  set before $gate_buffers
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [timer_pin $inst ENA]
+    if {[get_property $enable slack_max] >= $margin} continue
+    set registers [gated_registers $inst]
+    for {set count 0} {$count < 3} {incr count} {
+      if {[get_property $enable slack_max] >= $margin || [launch_slack $registers] < 40} break
+      delay_clock_pin $inst clock_delay_[incr gate_buffers]
+    }
+    puts [format "repair: %s, enable slack %.1f ps, launch slack %.1f ps after %d buffers" [$inst getName] \
+      [get_property $enable slack_max] [launch_slack $registers] $count]
   }
-  puts [format "repair: %s, enable slack %.1f ps, launch slack %.1f ps after %d buffers" [$inst getName] \
-    [get_property $enable slack_max] [launch_slack $registers] $count]
+  puts "repair: [expr {$gate_buffers - $before}] buffers in front of clock gates for a margin of $margin ps"
 }
-puts "repair: $gate_buffers buffers in front of clock gates"
+buffer_gate_clocks 10
 
 # NEW CELLS
 # Hold buffers and new sizes follow on the extracted wires, with the shift enable free
@@ -280,6 +483,16 @@ if {[worst_slack min] < 0} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 }
 set_case_analysis 0 [get_ports scan_en]
+# Hold buffers on an input can take a gate's enable below its margin again (run 080: a
+# hold buffer on res_out_ready left u_fmt.u_spare_gate at +4.1 ps, and the kit update of
+# run 081 took 11 ps more, to -7.0 ps). The gates get 20 ps here, and hold is repaired
+# again for the registers that they now clock later.
+buffer_gate_clocks 20
+unset_case_analysis [get_ports scan_en]
+if {[worst_slack min] < 10} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+}
+set_case_analysis 0 [get_ports scan_en]
 if {[worst_slack max] < 0} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_gate_cloning
 }
@@ -287,6 +500,8 @@ repair_design -slew_margin 10 -cap_margin 10
 puts "repair: after repair"
 report_corner_slack
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -scenes slow -through [get_pins {u_core_rst_sync.reset_n$_DFF_P_/QN}] \
+  -to [get_ports {pix_in_ready[*] res_out_valid}] -group_path_count 2 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -334,8 +549,8 @@ foreach inst [$block getInsts] {
 }
 # A clock pin that moved to another net leaves its old net's wire on the pin, which
 # sign-off read as a short between the two nets (run 077: the synchronizer's old leaf net
-# and core_clk_group6112). The clock nets that lost or gained a pin are routed again too.
-foreach name [lsort -unique $clock_nets] {
+# and core_clk_group6112). Every net that the steps above edited is routed again too.
+foreach name [lsort -unique $edited_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} { dict set rerouted $name $net }
 }
