@@ -172,29 +172,87 @@ puts [format "repair: synchronizer from %.1f ps at SS and %.1f ps early at FF to
   {*}$sync_before [$net getName] $late $early]
 
 # PORT REGISTER CLOCKS
-# The pix_valid registers stand in the south strip below the partitions' pins, on
-# leaves of the tap subtrees there (run 080: 57.9 ps after the port registers' mean at SS
-# against 45.45, and 6 ps before it at FF). One that comes more than 35 ps after the
-# mean at SS moves up to the net that drives its leaf buffer, one buffer earlier.
+# Sign-off counts as port registers those that launch the worst path to an output or
+# capture the worst path from an input, scan_in included, and holds them within 5% of
+# the period of their mean at every corner. The south strip's tap subtrees come late at
+# SS (run 080: the pix_valid registers 57.9 ps after the mean; run 082: the chain head
+# g_search_reset[2] 45.8 ps after it), and the tree stage hung one skid register on a
+# net above its leaves (u_dist.g_skid[0].u_skid.head_beat[158], 50.2 ps before it).
+# Every register that reaches a port through logic alone, the asynchronous resets aside,
+# is checked at SS: one more than 38 ps after the mean moves up to the net that drives
+# its leaf buffer, and one more than 38 ps before it moves down to the nearest leaf
+# buffer that its net drives.
+proc port_registers {} {
+  global block
+  set registers [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne $direction || [$bterm getNet] eq "NULL"} continue
+      if {[regexp {^(core_clk|ctrl_clk|scan_clk|scan_en|scan_mode|core_rst_n|ctrl_rst_n)$} [$bterm getName]]} continue
+      lappend frontier [$bterm getNet]
+    }
+    set seen [dict create]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+          if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+          if {[$master isSequential]} { dict set registers [$inst getName] $inst; continue }
+          foreach other [$inst getITerms] {
+            if {[$other getNet] eq "NULL" || [[$other getNet] isSpecial]} continue
+            if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} { lappend next [$other getNet] }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return [dict values $registers]
+}
+
 set moved_registers 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_dist\.pix_valid\\?\[[0-3]\\?\]} [$inst getName]]} continue
+foreach inst [port_registers] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
   set pin [timer_pin $inst CLK]
+  if {[lsearch -exact [get_name [get_property $pin clocks]] core_clk] < 0} continue
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  if {$late - $late_mean <= 35.0} continue
-  set clock [$inst findITerm CLK]
-  set leaf [clock_driver $clock]
-  if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
-    error "repair: [$inst getName] has no leaf buffer"
+  set driver [clock_driver $clock]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set target ""
+  if {$late - $late_mean > 38.0} {
+    set target [[$driver findITerm A] getNet]
+  } elseif {$late - $late_mean < -38.0} {
+    lassign [$clock getAvgXY] found x y
+    set nearest ""
+    foreach iterm [[$clock getNet] getITerms] {
+      set leaf [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$leaf getMaster] getName]]} continue
+      lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance [[$leaf findITerm Y] getNet]] }
+    }
+    if {$nearest ne ""} { set target [lindex $nearest 1] }
+  } else {
+    continue
   }
-  set upper [[$leaf findITerm A] getNet]
-  move_clock_pin $clock $upper
+  if {$target eq ""} {
+    puts [format "repair: port register %s at %.1f ps at SS has no tree net to move to" [$inst getName] $late]
+    continue
+  }
+  move_clock_pin $clock $target
   incr moved_registers
-  puts [format "repair: %s from %.1f ps at SS and %.1f ps early at FF to %s" [$inst getName] $late $early \
-    [$upper getName]]
+  puts [format "repair: port register %s from %.1f ps at SS and %.1f ps early at FF to %s" [$inst getName] $late \
+    $early [$target getName]]
 }
-puts "repair: $moved_registers pix_valid registers moved up one level"
+puts "repair: $moved_registers port registers moved in the tree"
 
 # CLOCK GATE SIZES
 # A clock gate that drives registers with no tree below it (run 080: the captured
@@ -322,6 +380,59 @@ for {set k 0} {$k < $count} {incr k} {
 lappend edited_nets [$end_net getName]
 puts [format "repair: %d repeaters over %.1f um from %.1f %.1f to %.1f %.1f um" $count [expr {$length / double($micron)}] \
   [expr {$start_x / double($micron)}] [expr {$start_y / double($micron)}] [expr {$end_x / double($micron)}] [expr {$end_y / double($micron)}]]
+
+# CLOCK RISERS
+# The west trunk's riser runs about 320 um from core_clk_trunk_west_2 in the south-west
+# corner to the gate clone of core_clk_tap_west_3 in the north strip. Its far end read
+# 330.8 ps of slew at SS on run 080's first route and 328.6 ps after run 082's second
+# route, against the limit of 320 (run 080's second route passed). A clock net whose
+# buffer sink reads more than 300 ps at SS gets a repeater of the driver's size halfway
+# along the driver's path to that sink, first up the column and then along the row,
+# which drives that sink alone, as the top ECO does under the kit update.
+set risers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  foreach sink_iterm [$net getITerms] {
+    if {[$sink_iterm isOutputSignal]} continue
+    set sink [$sink_iterm getInst]
+    if {![string match BUF* [[$sink getMaster] getName]]} continue
+    set slew [get_property [timer_pin $sink [[$sink_iterm getMTerm] getName]] slew_max]
+    if {$slew <= 300.0} continue
+    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+    lassign [$sink_iterm getAvgXY] found sink_x sink_y
+    set rise [expr {abs($sink_y - $driver_y)}]
+    set half [expr {($rise + abs($sink_x - $driver_x)) / 2}]
+    if {$half <= $rise} {
+      set x $driver_x
+      set y [expr {$driver_y + ($sink_y > $driver_y ? $half : -$half)}]
+    } else {
+      set x [expr {$driver_x + ($sink_x > $driver_x ? $half - $rise : $rise - $half)}]
+      set y $sink_y
+    }
+    set name clock_riser_[incr risers]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $sink_iterm disconnect
+    $sink_iterm connect $new_net
+    $net setDoNotTouch $touch
+    lappend edited_nets [$net getName] [$new_net getName]
+    puts [format "repair: clock riser from %s to %s (%.1f ps at SS), %s at %.1f %.1f um" [$driver getName] \
+      [$sink getName] $slew $name [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    break
+  }
+}
+puts "repair: $risers clock riser repeaters"
 
 # EXTRACTED TIMING
 # The routed wires' own parasitics stay on every net that keeps its pins. The resizer
