@@ -174,3 +174,14 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 080,2026-12-27,074a943,tcm_top,touch-up,6.36,0.00,9.26,,0,,,019_distributor_mend.rst
 080,2026-12-27,074a943,tcm_top,sign-off (lvs and routing clean; clocks fail: port skew and copy-register clock slew; record differs),6.36,0.00,3.89,,0,3096,20477,019_distributor_mend.rst
 081,2026-12-27,a9a8ba1,tcm_top_eco,ECO on run 080 (riser repeater; 6 route threads; touch-up),-3.75,-3.75,10.20,,,,,019_distributor_mend.rst
+082,2026-12-27,be352cb,tcm_top,routed repair on run 080's first route (synchronizer net within the port skew; pix_valid up a level; copy gate clones upsized; repeaters to pix_in_ready; gate enables after hold),6.11,0.00,10.04,,,,,020_top_repair_port_skew.rst
+082,2026-12-27,be352cb,tcm_top,second detailed route (0 violations; a first attempt stopped at DRT-0222 on a leaf buffer left with no load),,,,,0,,,020_top_repair_port_skew.rst
+082,2026-12-27,be352cb,tcm_top,touch-up,3.58,0.00,5.18,,0,,,020_top_repair_port_skew.rst
+082,2026-12-27,be352cb,tcm_top,sign-off (electrical: west riser 328.6 ps; clocks: port skew at SS on 2 port registers; record row listed),3.58,0.00,4.61,,0,3097,20489,020_top_repair_port_skew.rst
+083,2026-12-27,8136ec4,tcm_top,routed repair on run 080's first route (port registers moved in the tree; riser repeater),0.75,0.00,10.04,,,,,020_top_repair_port_skew.rst
+083,2026-12-27,8136ec4,tcm_top,second detailed route (0 violations),,,,,0,,,020_top_repair_port_skew.rst
+083,2026-12-27,8136ec4,tcm_top,touch-up,2.27,0.00,5.17,,0,,,020_top_repair_port_skew.rst
+083,2026-12-27,8136ec4,tcm_top,sign-off (SIGNOFF PASS 29 checks; record written),2.27,0.00,1.50,,0,3097,20488,020_top_repair_port_skew.rst
+084,2026-12-27,8136ec4,tcm_top_eco,ECO on run 083 (no clock change; touch-up),19.42,0.00,10.20,,,,,020_top_repair_port_skew.rst
+085,2026-12-27,8136ec4,tcm_search,sign-off of run 074's layout on this build (SIGNOFF PASS 29 checks; record compared),,,,,,,,020_top_repair_port_skew.rst
+085,2026-12-27,8136ec4,tcm_search_eco,sign-off of run 074's layout on this build (SIGNOFF PASS 30 checks; record compared),,,,,,,,020_top_repair_port_skew.rst

@@ -27,19 +27,19 @@ tcm_search_eco,synth_cells,37464
 tcm_search_eco,timed_endpoints,24602
 tcm_search_eco,wire_length_um,311777
 tcm_top,bench_cycles_per_block,1217
-tcm_top,cell_area_um2,3081.4
+tcm_top,cell_area_um2,3097.48
 tcm_top,core_area_um2,107173
 tcm_top,die_area_um2,107607
 tcm_top,excepted_endpoints,8
 tcm_top,exceptions,11
-tcm_top,hold_slack_ns,0.004664
+tcm_top,hold_slack_ns,0.001498
 tcm_top,max_delays_ns,2.727
 tcm_top,period_ns,0.909
-tcm_top,power_mw,242.092
-tcm_top,setup_slack_ns,0.003299
-tcm_top,synth_cells,11725
-tcm_top,timed_endpoints,21003
-tcm_top,wire_length_um,328330
+tcm_top,power_mw,242.354
+tcm_top,setup_slack_ns,0.002271
+tcm_top,synth_cells,11757
+tcm_top,timed_endpoints,21111
+tcm_top,wire_length_um,337521
 tcm_top_eco,bench_cycles_per_block,1217
 tcm_top_eco,cell_area_um2,3090.6
 tcm_top_eco,core_area_um2,107173
