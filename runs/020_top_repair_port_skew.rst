@@ -141,3 +141,33 @@ ended at +20.02 ps and the touch-up at +19.42 ps of setup at SS and
 +10.20 ps of hold at FF. Its frozen check then failed only because the
 ``except`` list still named release 1.0's five ``u_fmt`` registers and their
 leaf; the list is removed, and the ECO keeps the whole clock tree.
+
+Its sign-off with ``--record``: **SIGNOFF PASS**, 30 checks (record not
+applicable while recording), on the partition ECO's views:
+
+=====================  ==============================================
+item                   run 084
+=====================  ==============================================
+frozen                 0 changes of logic, placement, ports, pins,
+                       pin order, outline and clock tree
+setup, SS              +18.7 ps (``pix_in_data[60]`` into ``g_skid[2]``)
+hold                   +5.7 ps (FF, shift), +9.2 ps (FF, func)
+port skew, core_clk    27.3 ps SS, 25.4 ps TT, 34.2 ps FF
+clock slew, TT         56.9 ps
+electrical slew, SS    318.7 ps (at most 320)
+IR drop                1.18% VDD, 1.34% VSS (estimates)
+cells changed          76 by the sign-off's count
+mutants                29 of 30 and 17 of 20
+cell area, power       3,101.2 um2, 244.43 mW
+=====================  ==============================================
+
+The own checks on the ECO hierarchy on this build: SLVT share (6.3%,
+1,299 of 20,514 cells), gated share, scan shift of the ECO netlists, the
+change count (top 100 of 20,488 cells, 0.49%; partition 181 of 42,321,
+0.43%; no banned instance) and the banned-cell check passed.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 3fa3ea4 with an empty home passed in
+22 min 46 s, beside the top ECO's sign-off.

@@ -41,17 +41,17 @@ tcm_top,synth_cells,11757
 tcm_top,timed_endpoints,21111
 tcm_top,wire_length_um,337521
 tcm_top_eco,bench_cycles_per_block,1217
-tcm_top_eco,cell_area_um2,3090.6
+tcm_top_eco,cell_area_um2,3101.17
 tcm_top_eco,core_area_um2,107173
 tcm_top_eco,die_area_um2,107607
-tcm_top_eco,eco_changed_cells,138
+tcm_top_eco,eco_changed_cells,76
 tcm_top_eco,excepted_endpoints,8
 tcm_top_eco,exceptions,11
-tcm_top_eco,hold_slack_ns,0.005102
+tcm_top_eco,hold_slack_ns,0.005744
 tcm_top_eco,max_delays_ns,2.727
 tcm_top_eco,period_ns,0.909
-tcm_top_eco,power_mw,244.169
-tcm_top_eco,setup_slack_ns,0.000453
-tcm_top_eco,synth_cells,11725
-tcm_top_eco,timed_endpoints,21003
-tcm_top_eco,wire_length_um,328104
+tcm_top_eco,power_mw,244.427
+tcm_top_eco,setup_slack_ns,0.018719
+tcm_top_eco,synth_cells,11757
+tcm_top_eco,timed_endpoints,21111
+tcm_top_eco,wire_length_um,337399
