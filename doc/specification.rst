@@ -314,14 +314,23 @@ tree therefore has a trunk of its own:
   the sum of the group's misses at SS and FF against the mean of the
   clock's registers stops falling. A swap keeps the footprint, so no wire
   changes.
+- The routed repair then works on the extracted wires. A register on a
+  port's path that comes more than 38 ps after the registers' mean at SS
+  moves up to the net that drives its leaf buffer, and one more than 38 ps
+  before it down to the nearest leaf buffer below its net. The reset
+  synchronizer's second stage moves to the tree net within 60 um that comes
+  earliest at SS while it stays within 40 ps of the mean at SS and 36 ps of
+  the early mean at FF: near the root the tree's delay is nearly all cells,
+  so those nets come later against the mean at SS than at FF. A clock gate
+  whose registers read over 80 ps of slew at SS is upsized, and a clock net
+  whose buffer sink reads over 300 ps gets a repeater halfway.
 
 Each partition's pin is fed from the root along the south strip, through a
 BUFx16f every 100 um and a BUFx12 below the pin, with delay in front of the
 feed until the pin is clocked the partition's own insertion delay (397 ps
 at SS) ahead of the top's registers. Registers on both sides of the
 boundary are then clocked together. The row buffers are clocked about 40 ps
-ahead of their registers at FF, and the reset synchronizer's second stage
-about 40 ps ahead of the registers' mean. The ``ctrl_clk`` tree has a trunk
+ahead of their registers at FF. The ``ctrl_clk`` tree has a trunk
 of its own from its root mux along the south strip and up the east strip,
 and is delayed behind the mux until the registers on the crossing paths are
 clocked together at SS.
