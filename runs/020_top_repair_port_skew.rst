@@ -171,3 +171,29 @@ CI
 
 ``.ci/run`` in a clean clone of 3fa3ea4 with an empty home passed in
 22 min 46 s, beside the top ECO's sign-off.
+
+One ``make signoff``, run 086
+-----------------------------
+
+``make signoff THREADS=6`` on commit 32ffb8a, on this build, took
+4,721 s. The partition ECO had been rebuilt first, since its script had
+changed in the top's steps only: its DEF, netlist, LEF and three Liberty
+views came out byte for byte the same as run 074's (the GDS and SPEF
+differ in their date stamps only), so the top ECO of run 084 was kept.
+Every level was signed off with its record compared:
+
+- ``tcm_search``: SIGNOFF PASS, 29 checks.
+- ``tcm_search_eco``: SIGNOFF PASS, 30 checks.
+- ``tcm_top``: SIGNOFF PASS, 30 checks.
+- ``tcm_top_eco``: SIGNOFF PASS, 31 checks, levels reading the partition
+  ECO's PASS.
+
+Every own check passed on both hierarchies, each with its bad case
+failing: flat timing (frozen: func SS +2.3 ps, into the predictor
++25.4 ps, FF hold +1.9 ps; ECO: func SS +0.7 ps, FF hold +9.6 ps; loop 6
+cycles in both), scan shift of every chain, the reset simulation, both
+floorplans, SLVT share (12.1% and 6.1%; ECO 12.4% and 6.3%), gated share,
+the IR sum (VDD 1.63% and VSS 1.86%; ECO 1.66% and 1.88%, estimates), the
+change count (0.43% and 0.49%) and the banned-cell check. The hand-off
+views of all four levels were built in it. The release runs
+(``--release``) were not run on main.

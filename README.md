@@ -15,7 +15,7 @@ Left, the routed partition of run 039 (82 x 225 um): window banks in two
 columns, the current-row SRAM at the south-west corner, the writer (purple)
 at the south end, the SAD lanes (orange), the aligner (red) and the
 compensated unit (green) in the central column. Right, the routed top of
-run 080 (402 x 268 um, not signed off): the four partitions (blue), the distributor
+run 083 (402 x 268 um): the four partitions (blue), the distributor
 (orange) in the west strip, the predictor (green) and formatter in the north
 strip, and the two 256x64 buffers in the east strip. Both are drawn by
 `scripts/layout_picture.py` (`make pictures`).
@@ -28,75 +28,56 @@ distributor can hang after a core reset that meets the partitions a frame
 apart, and after a dropped frame sent with fewer block rows than its
 captured height.
 
-Main mends the pixel distributor's frame rules and is laid out again with
-release 1.0's flow (runs 074 to 081, record 019). After a core reset every
-partition now holds its first start-of-frame beat, and all start at a
-common frame once partition 0 and the partitions below an enabled next
-frame's height hold one. Frames are captured strictly in order, and a
+Main mends the pixel distributor's frame rules (record 019). After a core
+reset every partition holds its first start-of-frame beat, and all start
+at a common frame once partition 0 and the partitions below an enabled
+next frame's height hold one. Frames are captured strictly in order, and a
 dropped frame's copy no longer waits for a partition that may never see
 it (interface note, sections "Frame start and configuration" and
-"Resynchronization after a core reset"). The partition, its ECO and the
-kit update are unchanged. The top's routed repair now
-moves the core synchronizer's clock to the tree net nearest 60 ps ahead of
-the mean arrival, since the new layout clocked it 49 ps after the mean on
-its routed wires and left `pix_in_ready[1]` 78.9 ps short.
+"Resynchronization after a core reset"). The top was laid out again with
+release 1.0's flow (run 080); its routed repair now keeps the port
+registers within the port skew at every corner, upsizes clock gates whose
+registers' slew is over the limit, repeats the synchronizer's long path to
+`pix_in_ready` and a clock riser over 300 ps, and buffers gate enables
+again after the hold repair (record 020). The partition, its ECO and the
+kit update are unchanged.
 
-Main's figures, and no `make signoff` of main yet:
+Main's figures come from runs 083 to 086 (record 020) on commit 8136ec4's
+flow, and from record 019 for the function. Run 086 is one `make signoff`
+of main on this build (commit 32ffb8a, the layouts of runs 074, 083 and
+084), with the record compared at every level:
 
 | item | result | run |
 |---|---|---|
-| bench, twelve runs and five extra runs | all pass, cycles per block 1,217 | sign-off of run 080 |
+| bench, twelve runs and five extra runs | all pass, cycles per block 1,217 | sign-off of run 083 |
 | distributor runs on the previous RTL | `resync_lead`, `resync_lag` and `dropped_short` fail, `short_frames` passes | record 019 |
 | seeds 20 to 59 of twelve tests | 480 of 480 pass | record 019 |
-| line and branch coverage, top | 99.9% and 98.9% | sign-off of run 080 |
-| mutants, top | 29 of 30 and 17 of 20 (limits 26 and 14) | record 019 |
-| partition and partition ECO | **SIGNOFF PASS**, 29 and 30 checks with the record compared, equal to runs 039 and 053 | run 074 |
-| four-state reset simulation | pass, and its bad cases fail | `make reset-sim` |
-| CI (`.ci/run` in a clean clone, empty home) | pass on 296e486, 1cfa4fe and 7c7856b (22 to 28 min) | record 019 |
-| top | **not signed off**: see the list below | runs 075 to 080 |
-| top ECO | **not signed off**: frozen, setup and clocks fail | run 081 |
+| line and branch coverage, top | 99.9% and 98.9% | sign-off of run 083 |
+| mutants, top | 29 of 30 and 17 of 20 (limits 26 and 14) | sign-off of run 083 |
+| partition and partition ECO | **SIGNOFF PASS**, 29 and 30 checks, record compared | runs 085 and 086 (layouts of run 074) |
+| top | **SIGNOFF PASS**, 30 checks with the record compared (run 086; 29 while recording in run 083): setup +2.27 ps (SS), hold +1.50 ps (FF, shift) and +5.17 ps (FF, func), port skew 28.6 ps (limit 45.45), clock slew 53.8 ps at TT (limit 60), slew 0.283 ns, IR drop VDD 1.18% and VSS 1.34% (estimates), cell area 3,097.5 um2 | runs 083 and 086 |
+| top ECO | **SIGNOFF PASS**, 31 checks with the record compared (run 086; 30 while recording in run 084): no clock cell changed, setup +18.7 ps (SS), hold +5.7 ps (FF, shift), port skew 34.2 ps, clock slew 56.9 ps, slew 0.319 ns, 76 cells changed | runs 084 and 086 |
+| own checks, frozen hierarchy | all pass: reset simulation, scan shift of 16 chains, both floorplans, SLVT share 12.1% and 6.1%, gated share 94.15% and 93.68%, flat timing (func SS +2.3 ps, into the predictor +25.4 ps, FF hold +1.9 ps, loop 6 cycles), IR sum VDD 1.63% and VSS 1.86% (estimate) | run 086 |
+| own checks, ECO hierarchy | all pass: scan shift of the ECO netlists, SLVT share 12.4% and 6.3%, gated share, flat timing (func SS +0.7 ps, FF hold +9.6 ps, loop 6 cycles), IR sum VDD 1.66% and VSS 1.88% (estimate), change count 181 of 42,321 and 100 of 20,488 cells (0.43% and 0.49%), no banned instance | run 086 |
+| hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of all four levels | run 086 |
+| CI (`.ci/run` in a clean clone, empty home) | pass in 22 min 46 s | commit 3fa3ea4, record 020 |
 
-The top's sign-off (runs 077 and 080, record 019) failed on:
+The ECO of run 084 changes no clock cell, so the sign-off configuration
+of the top ECO no longer lists release 1.0's clock changes under
+`[frozen]`. That list, and the ECO step that made those changes (far
+clock sinks of `u_fmt`), run at commit cfda62c. That step and the riser
+repeater of run 081 stay in `eco/repair.tcl` and act only where a clock
+net misses its limit. The hold-recovery flow of record 018 (runs 065 to 073) did not
+reach a clean routed top and is not on main; its scripts, with
+`make hold-classes`, run at commit d407e66.
 
-- a short at the synchronizer's clock pin, left by moving that pin to
-  another tree net. The routed repair now routes every moved clock net
-  again, and run 080 passed lvs and routing,
-- port skew against 45.45 ps: the synchronizer 58.6 ps ahead of the mean
-  at TT and 66.4 ps at FF, and four port registers late at SS (57.9 ps on
-  `u_dist.pix_valid[1]` in run 080, 61.6 ps on a partition reset stage in
-  run 077). Clocked 38 ps ahead instead, the synchronizer's path to
-  `pix_in_ready` misses setup by 26 ps (run 078),
-- clock slew of 80.3 ps at TT against 60 on 32 registers of the
-  distributor's captured copies, which lie 75 to 112 um along the north
-  strip behind one gate clone.
-
-In run 080 setup (+6.36 ps at SS), hold (+3.9 ps at FF), electrical,
-DRC, lvs, routing, IR, placement, grid, power, equivalence, crossings,
-bench, coverage, mutants and gate-level simulation passed, with a cell
-area of 3,096.1 um2 and `power_mw` 242.33. Under the kit update the top
-ECO met a clock riser at 346.6 ps of slew (limit 320) and the same copy
-gates at 76.0 and 85.7 ps at TT. It now puts a repeater halfway along
-such a riser, and on run 080 (run 081) it ended at -3.75 ps of setup at
-SS. Its sign-off passed 27 checks, among them lvs, routing, DRC, IR and
-electrical (the riser within the limit), and failed the record check, since
-the figures moved, the frozen check (the `except` list names release 1.0's
-changes), setup (-7.0 ps at SS into `u_fmt.u_spare_gate`) and the same
-clock checks as the frozen top.
-
-The hold-recovery flow of record 018 (runs 065 to 073) did not reach a
-clean routed top and is not on main. Its scripts, with `make hold-classes`,
-run at commit d407e66.
-
-Open: the top and the top ECO on the mended RTL (above; the next layout
-needs a shorter path from the core synchronizer to `pix_in_ready`, a
-placement of the captured copies under one leaf, and the late port
-registers balanced, and then one `make signoff` and the release runs); the top's
-scan-chain balance (pending, three attempts); the early clock of row
-buffer `u_mfrow1` (review finding C1); frames narrower than 11 blocks take
-over 1,300 cycles a block counted over whole rows (review S9). The
-`held_results` run and the four distributor runs are extra benches, since
-the design already has the sign-off tool's twelve runs, and a release
-check does not count extra benches.
+Open: the top's scan-chain balance (pending, three attempts); the early
+clock of row buffer `u_mfrow1` (review finding C1); frames narrower than
+11 blocks take over 1,300 cycles a block counted over whole rows (review
+S9); the release runs (`signoff run --release`) of main. The `held_results`
+run and the four distributor runs are extra benches, since the design
+already has the sign-off tool's twelve runs, and a release check does not
+count extra benches.
 
 The check counts in this file include the lock check, which compares the
 project's locked files with the lock beside the clone. Without the lock
