@@ -1,5 +1,5 @@
-Runs 082 to 085: the top's routed repair for port skew, clock slew and a gate enable
-=====================================================================================
+Runs 082 to 086: the top's routed repair for port skew, clock slew and a gate enable
+====================================================================================
 
 Run 080 laid out the mended top (record 019) and failed sign-off only on
 clocks: port skew against 45.45 ps (the core synchronizer 58.6 ps ahead of
