@@ -170,7 +170,8 @@ CI
 --
 
 ``.ci/run`` in a clean clone of 3fa3ea4 with an empty home passed in
-22 min 46 s, beside the top ECO's sign-off.
+22 min 46 s, beside the top ECO's sign-off, and on e3ad7f1 (after run 086)
+in 23 min 24 s.
 
 One ``make signoff``, run 086
 -----------------------------
