@@ -177,27 +177,30 @@ order of their numbers. When a partition's start-of-frame beat carries the
 number one after the last captured frame, the core captures ``CTRL.ENABLE``
 and ``FRAME_SIZE`` for that frame. There are two captured copies, selected
 by the frame number's lowest bit, and each partition uses the copy of its
-own current frame from its start-of-frame beat on. A start-of-frame beat
-waits in its skid buffer while its frame is more than one after the last
-captured one, and a beat that would capture a frame waits while any
-partition still works on the frame in the same copy, or has a row in it and
-has not reached its start-of-frame beat, so a copy is never replaced while
-a partition needs it. A write to ``CTRL`` or ``FRAME_SIZE`` therefore
-applies from the next captured frame. Frame numbers are compared modulo
-16, so a partition's next frame start may be at most 15 frames after the
-last captured one. A partition can meet a frame older than the last captured
-one only after a core reset, until it starts a frame, and after a dropped
-frame that it had not reached was replaced. Its frame numbers are then
-compared within 8 frames, so its stream may run at most 8 frames ahead of
-the last captured frame and at most 7 behind it.
+own current frame from its start-of-frame beat on. A frame captured with
+``ENABLE`` at 1 and a nonzero width and height is enabled; any other
+captured frame is dropped. A start-of-frame beat waits in its skid buffer
+while its frame is more than one after the last captured one. A beat that
+would capture a frame also waits while the copy that it would replace holds
+an enabled frame that some partition with a row in it has not finished: the
+partition has not reached that frame's start-of-frame beat, or has reached
+it and has not yet given the final vector of its last block in the frame.
+The copy of an enabled frame is therefore never replaced while a partition
+needs it. The copy of a dropped frame holds no beat back. A write to
+``CTRL`` or ``FRAME_SIZE`` applies from the next captured frame. Frame
+numbers are compared modulo 16, so a partition's next frame start may be at
+most 15 frames after the last captured one. A partition can meet a frame
+older than the last captured one only after a core reset, until it starts a
+frame, and after a dropped frame that it had not reached was replaced. Its
+frame numbers are then compared within 8 frames, so its stream may run at
+most 8 frames ahead of the last captured frame and at most 7 behind it.
 
-A frame captured with ``ENABLE`` at 0, or with a zero width or height, is
-dropped: each partition accepts and discards its beats, from its
+Each partition accepts and discards the beats of a dropped frame, from its
 start-of-frame beat up to its next one, and returns no result for it. The
-DMA may send a dropped frame at any size. Its copy waits for no partition
-that has not reached it, and a start-of-frame beat of a frame older than
-the last captured one and held in neither copy is discarded with the beats
-that follow it.
+DMA may send a dropped frame at any size. A start-of-frame beat of a frame
+older than the last captured one and held in neither copy is discarded with
+the beats that follow it, so a partition that reaches a dropped frame after
+its copy was replaced discards that frame.
 
 Resynchronization after a core reset. After a core reset every partition
 accepts and discards beats up to its first start-of-frame beat, which then

@@ -217,13 +217,14 @@ Wavefront
   across stripe and frame ends, so the queue never loses an entry that is
   still needed. Partition 3 and partition 0 of the next stripe have no such
   rule, because the row buffer holds a whole row.
-- A start-of-frame beat for frame f waits in its skid buffer while any
-  partition still works on a frame with the same lowest bit and another
-  number, or has a row in that frame and still has its start-of-frame beat
-  to come, so a copy is never replaced while a partition needs it. Frames
-  are captured in order, so a partition that reaches a later frame start
-  waits for the frames between (see the interface note). This bounds the
-  spread of the partitions to one frame in which they have rows.
+- Frame hold. A start-of-frame beat waits in its skid buffer as the
+  interface note gives (section "Pixel input", paragraph "Frame start and
+  configuration"), so the copy of an enabled frame is never replaced while
+  a partition needs it. No partition therefore starts a frame more than one
+  after the oldest enabled frame that a partition with a row in it has not
+  finished. Dropped frames do not count, so across dropped frames a
+  partition may run further ahead of another, within the frame-number
+  limits of the interface note.
 
 Units
 -----

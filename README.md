@@ -31,9 +31,10 @@ captured height.
 Main mends the pixel distributor's frame rules (record 019). After a core
 reset every partition holds its first start-of-frame beat, and all start
 at a common frame once partition 0 and the partitions below an enabled
-next frame's height hold one. Frames are captured strictly in order, and a
-dropped frame's copy no longer waits for a partition that may never see
-it (interface note, sections "Frame start and configuration" and
+next frame's height hold one. Frames are captured strictly in order, and
+only the copy of an enabled frame holds a frame start back, so a dropped
+frame's copy waits for no partition (interface note, section "Pixel
+input", paragraphs "Frame start and configuration" and
 "Resynchronization after a core reset"). The top was laid out again with
 release 1.0's flow (run 080); its routed repair now keeps the port
 registers within the port skew at every corner, upsizes clock gates whose
