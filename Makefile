@@ -95,7 +95,7 @@ vt-check-final: build/tcm_search/6_final.def build/tcm_top/6_final.def scripts/c
 
 # The checks that need only the databases, and the IR sum, which reads both levels'
 # sign-off reports.
-OWN_CHECKS_DESIGN = reset-sim scan-search scan-top search-check top-check vt-check-final gating-check \
+OWN_CHECKS_DESIGN = reset-sim bench-candidates scan-search scan-top search-check top-check vt-check-final gating-check \
   flat-timing-final
 OWN_CHECKS = $(OWN_CHECKS_DESIGN) ir-sum
 
@@ -254,7 +254,7 @@ handoff: handoff-search handoff-top handoff-search-eco handoff-top-eco
 # CI
 test: ci
 
-ci: model function reset-sim search-place search-check search-early scan-search top-place top-check top-early scan-top vt-check \
+ci: model function reset-sim bench-candidates search-place search-check search-early scan-search top-place top-check top-early scan-top vt-check \
     kit-check
 
 clean:

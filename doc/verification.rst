@@ -110,6 +110,10 @@ previous frame is captured, so the wait of such a beat is not exercised.
        every word arrives.
      - R5, S4
 
+Every run of the sign-off tool builds the partitions as written, at
+``CANDIDATES`` = 8. The own check ``make bench-candidates`` repeats the
+twelve runs at 10 (see below).
+
 All twelve runs take about 11 s of simulation together, ``held_results``
 about 1.6 s more and the four distributor runs about 2 s more. The sign-off
 tool also measures line and branch coverage over the RTL and draws mutants
@@ -212,6 +216,20 @@ These checks cover what the sign-off tool does not.
   without their specify blocks. The check must also fail on a run with no
   register port reset and on an RTL copy with one ready flop left out of its
   reset.
+- ``make bench-candidates``: the twelve bench runs, built with Verilator
+  with assertions on, on a copy of the RTL whose four partitions take
+  ``CANDIDATES`` = 10. The kit's SRAM models are used with each write
+  storing the word as written (the models as installed OR it into the old
+  word). At 8 the row passes cover dx -16 to +15 and one column of column
+  passes covers +16, so the step from one column to the next is taken only
+  at the end of the last pass. The dx that it leaves reaches no result before
+  the next block clears it (the argmin takes pass coordinates only from
+  search passes), so a fault in that step shows at no port. At 10 the
+  column passes cover three columns. Every run must pass, and the workload
+  run must print its ``cycles_per_block`` (1,024 in run 087). The check must
+  also fail on a copy with the column step reversed (``pass_dx - 1``),
+  where 10 of the 12 runs fail on result words. The same copy at 8 passes
+  all twelve runs. ``CANDIDATES`` = 9 is not run.
 - ``make scan-search`` and ``make scan-top``: the placed netlist of each level
   (``make scan-eco``: the ECO levels' final netlists, with their hold buffers),
   with cell models made from the kit's Liberty and a hand-written ICG model,

@@ -1,4 +1,4 @@
-.PHONY: reset-sim scan-search scan-top gating-check ir-sum
+.PHONY: reset-sim bench-candidates bench-candidates-design bench-candidates-bad scan-search scan-top gating-check ir-sum
 
 # RESET SIMULATION
 # The bad cases are a register port reset that is never asserted and an RTL copy with
@@ -8,6 +8,26 @@ reset-sim: scripts/reset_sim.py tests/reset_sim/tcm_reset_tb.sv tests/cases/rese
 	python3 scripts/reset_sim.py --out build/own_checks/reset_sim/no_ctrl_reset --plusarg +no_ctrl_reset --expect-x
 	python3 scripts/reset_sim.py --out build/own_checks/reset_sim/awready_no_reset \
 	  --patch tests/cases/reset_sim_awready_no_reset.patch --expect-x
+
+# OTHER PARTITION WIDTHS
+# The design is built at CANDIDATES = 8, and the sign-off bench runs the RTL only as
+# written. This builds the twelve bench runs on a copy whose four partitions take
+# CANDIDATES = 10, where the row passes leave three columns for the column passes.
+# The bad case reverses the column-pass dx step, which no run at 8 can show.
+# The design and the bad case build side by side, each on half the threads.
+BENCH_CANDIDATES_OUT = build/own_checks/bench_candidates
+BENCH_CANDIDATES_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+bench-candidates:
+	$(MAKE) -j 2 --output-sync=target bench-candidates-design bench-candidates-bad
+
+bench-candidates-design: scripts/bench_candidates.py
+	python3 scripts/bench_candidates.py --candidates 10 --out $(BENCH_CANDIDATES_OUT)/p10 \
+	  -j $(BENCH_CANDIDATES_THREADS)
+
+bench-candidates-bad: scripts/bench_candidates.py tests/cases/search_next_dx_decrement.patch
+	python3 scripts/bench_candidates.py --candidates 10 --out $(BENCH_CANDIDATES_OUT)/p10_dx_decrement \
+	  --patch tests/cases/search_next_dx_decrement.patch --expect-fail -j $(BENCH_CANDIDATES_THREADS)
 
 # SCAN SHIFT
 # Each bad netlist has one chain cut and two flops of another chain swapped, and
