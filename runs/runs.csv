@@ -186,3 +186,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_cell_area_um2
 085,2026-12-27,8136ec4,tcm_search,sign-off of run 074's layout on this build (SIGNOFF PASS 29 checks; record compared),,,,,,,,020_top_repair_port_skew.rst
 085,2026-12-27,8136ec4,tcm_search_eco,sign-off of run 074's layout on this build (SIGNOFF PASS 30 checks; record compared),,,,,,,,020_top_repair_port_skew.rst
 086,2026-12-27,32ffb8a,all,make signoff (SIGNOFF PASS at all four levels with the record compared: 29; 30; 30; 31 checks; every own check passed; hand-off views built),,,,,,,,020_top_repair_port_skew.rst
+087,2026-12-27,2661f0a,tcm_top,bench at CANDIDATES = 10 (own check: 12 of 12 pass; the reversed column step fails 10 of 12),,,,,,,,021_bench_at_ten_candidates.rst

@@ -44,7 +44,8 @@ again after the hold repair (record 020). The partition, its ECO and the
 kit update are unchanged.
 
 Main's figures come from runs 083 to 086 (record 020) on commit 8136ec4's
-flow, and from record 019 for the function. Run 086 is one `make signoff`
+flow, from record 019 for the function, and from run 087 (record 021,
+commit 2661f0a) for the bench at `CANDIDATES` = 10. Run 086 is one `make signoff`
 of main on this build (commit 32ffb8a, the layouts of runs 074, 083 and
 084), with the record compared at every level:
 
@@ -53,6 +54,7 @@ of main on this build (commit 32ffb8a, the layouts of runs 074, 083 and
 | bench, twelve runs and five extra runs | all pass, cycles per block 1,217 | sign-off of run 083 |
 | distributor runs on the previous RTL | `resync_lead`, `resync_lag` and `dropped_short` fail, `short_frames` passes | record 019 |
 | seeds 20 to 59 of twelve tests | 480 of 480 pass | record 019 |
+| bench at `CANDIDATES` = 10 (own check, `make bench-candidates`) | twelve runs pass, cycles per block 1,024; the copy with the column-pass dx step reversed fails 10 of 12 | run 087 (record 021) |
 | line and branch coverage, top | 99.9% and 98.9% | sign-off of run 083 |
 | mutants, top | 29 of 30 and 17 of 20 (limits 26 and 14) | sign-off of run 083 |
 | partition and partition ECO | **SIGNOFF PASS**, 29 and 30 checks, record compared | runs 085 and 086 (layouts of run 074) |
@@ -75,7 +77,8 @@ reach a clean routed top and is not on main; its scripts, with
 Open: the top's scan-chain balance (pending, three attempts); the early
 clock of row buffer `u_mfrow1` (review finding C1); frames narrower than
 11 blocks take over 1,300 cycles a block counted over whole rows (review
-S9); the release runs (`signoff run --release`) of main. The `held_results`
+S9); the release runs (`signoff run --release`) of main; the bench at
+`CANDIDATES` = 9, which no check runs. The `held_results`
 run and the four distributor runs are extra benches, since the design
 already has the sign-off tool's twelve runs, and a release check does not
 count extra benches.
