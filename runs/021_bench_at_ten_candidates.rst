@@ -55,5 +55,11 @@ failure mode were run by hand with the same script before the commit: at 8
 the fault passes every run, and the check in expected-failure mode fails on
 the RTL as written (``no run printed BENCH FAIL``).
 
+CI (``.ci/run`` in a clean clone of ef0d61b, empty home) passed in 39 min
+35 s, of which the new check took about 2 min 20 s (19:21:33 to 19:23:55 by
+its folders' times) with the same lines as above. CI took 22 to 24 min at
+the last landings. The rest of the run was slower on this machine, and the
+cause was not looked into.
+
 Not run: ``CANDIDATES`` = 9, the extra benches at 10, and the mutant draw at
 10, which the sign-off tool makes only on the RTL as written.

@@ -63,7 +63,7 @@ of main on this build (commit 32ffb8a, the layouts of runs 074, 083 and
 | own checks, frozen hierarchy | all pass: reset simulation, scan shift of 16 chains, both floorplans, SLVT share 12.1% and 6.1%, gated share 94.15% and 93.68%, flat timing (func SS +2.3 ps, into the predictor +25.4 ps, FF hold +1.9 ps, loop 6 cycles), IR sum VDD 1.63% and VSS 1.86% (estimate) | run 086 |
 | own checks, ECO hierarchy | all pass: scan shift of the ECO netlists, SLVT share 12.4% and 6.3%, gated share, flat timing (func SS +0.7 ps, FF hold +9.6 ps, loop 6 cycles), IR sum VDD 1.66% and VSS 1.88% (estimate), change count 181 of 42,321 and 100 of 20,488 cells (0.43% and 0.49%), no banned instance | run 086 |
 | hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC per mode of all four levels | run 086 |
-| CI (`.ci/run` in a clean clone, empty home) | pass in 22 min 46 s and 23 min 24 s | commits 3fa3ea4 and e3ad7f1, record 020 |
+| CI (`.ci/run` in a clean clone, empty home) | pass in 22 min 46 s and 23 min 24 s; with `make bench-candidates` (about 2 min 20 s of it), 39 min 35 s | commits 3fa3ea4 and e3ad7f1 (record 020), ef0d61b (record 021) |
 
 The ECO of run 084 changes no clock cell, so the sign-off configuration
 of the top ECO no longer lists release 1.0's clock changes under
